@@ -29,7 +29,7 @@ TIMED         = /usr/bin/time -f '$@: %e s, peak %M kB' -a -o $(FLOW_DIR)/stage_
 
 .PHONY: all synth floorplan place ci ci-function ci-model ci-early ci-flow \
         check-floorplan check-floorplan-fails \
-        layout-png clean FORCE
+        layout-png layout-png-routed clean FORCE
 
 all: place
 
@@ -108,13 +108,19 @@ place: $(FLOW_DIR)/3_place.odb
 # Clock trees, routing and final
 # -----------------------------------------------------------------------------
 
-ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 6_final
+ROUTE_STAGES := 4_1_cts 4_cts 5_1_global_route 5_2_route 6_final
 
-$(FLOW_DIR)/cts.stamp $(FLOW_DIR)/global_route.stamp: FORCE
+$(FLOW_DIR)/cts.stamp $(FLOW_DIR)/hold.stamp $(FLOW_DIR)/global_route.stamp: FORCE
 	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/$(notdir $(@:.stamp=.tcl)) $(FLOW_SDC),)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.stamp
+# One corner a session: the trees, setup and slow hold at SS, then hold at
+# FF, then routing repair at SS again
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.stamp
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/hold.stamp
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/global_route.stamp
+
+$(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/5_1_global_route.odb: export FLOW_CORNERS = slow
+$(FLOW_DIR)/4_cts.odb: export FLOW_CORNERS = fast
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/route.stamp
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/final.stamp
 
@@ -154,6 +160,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	    -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/6_gds.log
 	! grep -q "ERROR" $(FLOW_DIR)/6_gds.log
+
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/6_final.odb scripts/write_netlist.tcl
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(OPENROAD) -log $(FLOW_DIR)/final_netlist.log scripts/write_netlist.tcl
 
 # Insertion delay, skew and crossing arrivals, one session per mode and
 # corner, after the tree (estimated wires) and at the end (extracted)
@@ -242,6 +251,40 @@ scan-shift-fails:
 	@echo "scan_shift rejected the broken chain as expected"
 
 # -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every stage from the committed files, then the sign-off command in both
+# modes at both corners, then the project's own checks on the final
+# database. Each check runs even when an earlier one fails, and the target
+# fails at the end if any of them did.
+OWN_CHECKS := scan-shift netlist-sim fourstate-sim phase-sim crossing-report clock-check slvt-share
+OWN_VARS   := SCAN_DB=$(FLOW_DIR)/final.odb NETLIST=$(FLOW_DIR)/final.v
+
+.PHONY: signoff signoff-run own-checks
+
+signoff: final $(FLOW_DIR)/final.v
+	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/pae.toml -j $(THREADS) --record 2>&1 | tee build/signoff.log
+
+own-checks:
+	@mkdir -p build
+	@: > build/own_checks.txt
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check $(OWN_VARS); then \
+	        echo "PASS  $$check" >> build/own_checks.txt; \
+	    else \
+	        echo "FAIL  $$check" >> build/own_checks.txt; \
+	    fi; \
+	done
+	@cat build/own_checks.txt
+	! grep -q '^FAIL' build/own_checks.txt
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -272,7 +315,16 @@ runs/placed.png: $(FLOW_DIR)/3_place.odb scripts/layout_png.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py \
 	    -rd def_file=$(FLOW_DIR)/3_place.def -rd png_file=$@
 
+layout-png-routed: runs/routed.png
+
+runs/routed.png: $(FLOW_DIR)/6_final.odb scripts/layout_png.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py \
+	    -rd def_file=$(FLOW_DIR)/6_final.def -rd png_file=$@ -rd routed=1
+
 clean:
 	rm -rf build/flow build/orfs
+
+# Own checks, each in a fragment of its own
+include $(sort $(wildcard mk/*.mk))
 
 FORCE:

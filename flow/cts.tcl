@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../scripts/corners.tcl
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 # The platform's clock wire estimate (51 ohm/um) is an M3 figure, while the
 # trunks run on M5 (19 ohm/um).
@@ -98,6 +98,105 @@ foreach clock $divided_clocks {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Clock generation beside the clk_core pin
+# -----------------------------------------------------------------------------
+
+# The divider flops, the inverters behind them and the bypass muxes are
+# moved beside the clk_core pin and swapped to SLVT. Placed where the
+# placer left them, 68 um from the pin, they put 293 ps between the pin and
+# the divided roots at SS.
+proc slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $name {_ASAP7_75t_SL} name
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+  }
+}
+
+set clock_cells {}
+foreach iterm $root_pins {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "CLK" && $inst ni $clock_cells} {
+    lappend clock_cells $inst
+  }
+}
+set clock_dividers $clock_cells
+foreach clock $divided_clocks {
+  set mux [[net_driver [dict get $divided_nets $clock]] getInst]
+  lappend clock_cells $mux
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $core_net} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    while {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+      lappend clock_cells [$driver getInst]
+      set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+  }
+}
+
+# The single-load gate ahead of each divider's D pin goes with it.
+set divider_inputs {}
+foreach divider $clock_dividers {
+  set net [[$divider findITerm D] getNet]
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [llength [$net getITerms]] == 2} {
+    lappend divider_inputs [$driver getInst]
+  }
+}
+
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set generation_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - 4 * $dbu}]
+set generation_y [expr {[[$block getCoreArea] yMax] - 6 * $dbu}]
+set offset 0
+foreach inst [concat $clock_cells $divider_inputs] {
+  if {$inst in $clock_cells} {
+    slvt_master $inst
+  }
+  $inst setLocation [expr {$generation_x + $offset}] $generation_y
+  $inst setPlacementStatus PLACED
+  incr offset [expr {$dbu / 2}]
+  puts "cts: [$inst getName] ([[$inst getMaster] getName]) moved beside the clk_core pin"
+}
+
+# Scan and feedback loads of a divider hang on a buffer beside it, so the
+# clock path from the divider sees only its inverter.
+set split_count 0
+foreach divider $clock_dividers {
+  foreach output [$divider getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set side_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ni $clock_cells} {
+        lappend side_loads $iterm
+      }
+    }
+    if {[llength $side_loads] == 0} {
+      continue
+    }
+    set name clock_divider_load_[incr split_count]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set side_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $side_loads {
+      $iterm disconnect
+      $iterm connect $side_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $side_net
+    $inst setLocation [expr {$generation_x + $offset}] $generation_y
+    $inst setPlacementStatus PLACED
+    incr offset [expr {$dbu / 2}]
+    puts "cts: [llength $side_loads] loads of [$net getName] moved behind $name"
+  }
+}
+detailed_placement
+
 foreach iterm $root_pins {
   $iterm disconnect
 }
@@ -126,7 +225,7 @@ puts "cts: [dict size $sram_clocks] SRAM clock pins held off the trees"
 # the depth of the free register trees.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -dont_use_dummy_load -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
+  -dont_use_dummy_load -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL
 
 # A new clock buffer on an input net, placed at a point and legalized later
 proc clock_buffer {name master input location} {
@@ -205,7 +304,7 @@ foreach iterm [$core_net getITerms] {
   }
 }
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set tree_net [clock_buffer clock_root BUFx16f_ASAP7_75t_L $core_net \
+set tree_net [clock_buffer clock_root BUFx16f_ASAP7_75t_SL $core_net \
   [list [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 2000}]]]
 foreach iterm $tree_heads {
   $iterm disconnect
@@ -221,7 +320,7 @@ foreach iterm $root_pins {
 # -----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 estimate_parasitics -placement
 
 # Loads of a root net other than the root-level pins
@@ -390,7 +489,7 @@ close $balance
 puts [exec cat $::env(REPORT_DIR)/4_cts_balance.rpt]
 
 # The reference pins of the port budgets follow the balanced trees.
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 # -----------------------------------------------------------------------------
 # Repair

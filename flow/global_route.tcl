@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../scripts/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 # -----------------------------------------------------------------------------
 # Layers
@@ -35,8 +35,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_design.rpt
 
+# The session loads the slow corner alone. Buffer removal is left out so
+# that the fast-corner hold buffers stay.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 15
 
 global_route -start_incremental

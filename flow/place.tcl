@@ -10,7 +10,7 @@ foreach library $slow_libraries {
 }
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 # -----------------------------------------------------------------------------
 # Repair

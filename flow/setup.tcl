@@ -30,6 +30,17 @@ set dbu   [$block getDbUnitsPerMicron]
 file mkdir $::env(REPORT_DIR)
 
 # -----------------------------------------------------------------------------
+# Flow constraints
+# -----------------------------------------------------------------------------
+
+# The flow leaves scan_en free, which the functional constraints hold at 0.
+# repair_design then buffers its net, and the shift paths get hold repair.
+proc read_flow_sdc {} {
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
 # Supply pin check
 # -----------------------------------------------------------------------------
 

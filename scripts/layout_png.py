@@ -1,5 +1,5 @@
 # =============================================================================
-# layout_png.py -- layout picture of a placed DEF
+# layout_png.py -- layout picture of a placed or routed DEF
 # =============================================================================
 
 import glob
@@ -40,14 +40,17 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("min-inst-label-size", "100000")
 
-# Only the M9 straps keep the platform's colours. Cells and macros are
-# redrawn as filled boxes on two layers of their own, because their LEF
-# views show little at this scale. Taps and the grid's via cells are left
-# out.
+# Only the M9 straps keep the platform's colours, or with routed = 1 the
+# signal layers M2 to M7 as well. Cells and macros are redrawn as filled
+# boxes on two layers of their own, because their LEF views show little at
+# this scale. Taps and the grid's via cells are left out.
+shown = {(90, 0)}
+if globals().get("routed", "0") == "1":
+    shown |= {(number, 0) for number in (20, 30, 40, 50, 60, 70)}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = (properties.source_layer, properties.source_datatype) == (90, 0)
+    properties.visible = (properties.source_layer, properties.source_datatype) in shown
     view.set_layer_properties(layer, properties)
     layer.next()
 
@@ -59,7 +62,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("fakeram"):
         top.shapes(macro_layer).insert(instance.bbox())
-    elif not name.startswith(("TAPCELL", "VIA")):
+    elif not name.startswith(("TAPCELL", "VIA", "FILLER", "DECAP")):
         top.shapes(cell_layer).insert(instance.bbox())
 
 for source, fill in (("1000/0", 0x4a90c0), ("1001/0", 0x505050)):
