@@ -65,7 +65,8 @@ sync_in is a one-cycle pulse on clk_core. The chip must send it as follows:
   the symbol count.
 * Afterwards only at intervals that are a multiple of four clk_core cycles.
 * Not within four clk_core cycles of an edge of rst_core_n, rst_half_n or
-  rst_quarter_n.
+  rst_quarter_n. A pulse exactly four cycles after an edge is inside this
+  keep-out, and the clock-control unit's own assertion flags it.
 
 The MAC must start its time base from the same pulse, because grant_start is
 a time on the block's time base. A later pulse whose phase

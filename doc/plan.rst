@@ -212,7 +212,7 @@ interface specification. The chip must keep to these rules:
 * Later pulses follow at intervals that are a multiple of four clk_core
   cycles.
 * No pulse falls within four clk_core cycles of an edge of rst_core_n,
-  rst_half_n or rst_quarter_n.
+  rst_half_n or rst_quarter_n, the fourth cycle included.
 
 The clock-control unit is reset only while all three core-derived reset pins
 are asserted, each taken through a two-flop synchronizer on clk_core. It

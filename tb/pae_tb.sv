@@ -495,7 +495,7 @@ module pae_tb;
 
     if (sync_in === 1'b1) begin
       last_sync = cycle;
-      assert (cycle - last_reset_edge >= 4)
+      assert (cycle - last_reset_edge > 4)
         else $error("sync_in sent %0d cycles after a reset edge", cycle - last_reset_edge);
     end
     if ({rst_core_n, rst_half_n, rst_quarter_n} !== core_resets_seen) begin
