@@ -128,7 +128,7 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(ROUTE_STAGES))):
 	INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports \
 	    $(TIMED) $(OPENROAD) -log $(@:.odb=.log) flow/$(notdir $(lastword $(^:.stamp=.tcl)))
 
-.PHONY: cts route final gds clock-report clock-report-final
+.PHONY: cts route final gds
 
 cts: $(FLOW_DIR)/4_cts.odb
 
@@ -163,24 +163,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/6_final.odb scripts/write_netlist.tcl
 	INPUT_DB=$< OUTPUT_NETLIST=$@ $(OPENROAD) -log $(FLOW_DIR)/final_netlist.log scripts/write_netlist.tcl
-
-# Insertion delay, skew and crossing arrivals, one session per mode and
-# corner, after the tree (estimated wires) and at the end (extracted)
-CLOCK_CASES  := func_slow func_fast shift_slow shift_fast
-CTS_CLOCKS   := $(foreach case,$(CLOCK_CASES),$(FLOW_DIR)/reports/4_cts_clocks_$(case).rpt)
-FINAL_CLOCKS := $(foreach case,$(CLOCK_CASES),$(FLOW_DIR)/reports/6_final_clocks_$(case).rpt)
-
-clock-report: $(CTS_CLOCKS)
-
-clock-report-final: $(FINAL_CLOCKS)
-
-$(CTS_CLOCKS): $(FLOW_DIR)/reports/4_cts_clocks_%.rpt: $(FLOW_DIR)/4_cts.odb scripts/clock_report.tcl
-$(FINAL_CLOCKS): $(FLOW_DIR)/reports/6_final_clocks_%.rpt: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl
-
-$(CTS_CLOCKS) $(FINAL_CLOCKS):
-	INPUT_DB=$< CLOCK_SDC=constraints/pae_$(word 1,$(subst _, ,$*)).sdc \
-	    CLOCK_CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
-	    $(TIMED) $(OPENROAD) -log $(@:.rpt=.log) scripts/clock_report.tcl
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -1,153 +1,252 @@
 # =============================================================================
-# clock_report.tcl -- insertion delay, skew and crossing arrivals
+# clock_report.tcl -- insertion delay and skew of each clock
 # =============================================================================
 
-# One mode and one corner a session: with several corners loaded, a divided
-# clock takes the slow corner's latency up to its divider at the fast one.
-set platform_dir $::env(PLATFORM_DIR)
-set lib_dir      $platform_dir/lib/NLDM
-set corner       [dict get {slow SS fast FF} $::env(CLOCK_CORNER)]
+set report_tag CLOCK
+source [file dirname [info script]]/report_session.tcl
 
-read_db $::env(INPUT_DB)
-set block [ord::get_db_block]
+if {![info exists ::env(MODE)] || $::env(MODE) ni {func shift}} {
+  session_error "MODE must be func or shift"
+}
+set mode $::env(MODE)
+if {!$tree_built} {
+  session_error "insertion delay and skew need propagated clocks (CLOCK_TREE_BUILT=0)"
+}
 
-source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+# In shift, test_mode selects clk_core at both bypass muxes and the SDC
+# defines no divided clock, so the divided trees carry clk_core.
+set expected [dict get {func {clk_core clk_half clk_quarter clk_ring} shift {clk_core clk_ring}} $mode]
+foreach clock {clk_core clk_half clk_quarter clk_ring} {
+  set defined [expr {[get_clocks -quiet $clock] ne ""}]
+  if {$clock in $expected && !$defined} {
+    session_error "$::env(SDC) defines no clock $clock"
+  }
+  if {$clock ni $expected && $defined} {
+    session_error "$::env(SDC) defines $clock, which $mode mode bypasses"
   }
 }
-read_liberty $lib_dir/fakeram7_128x64.lib
-read_liberty $lib_dir/fakeram_256x64.lib
-source $platform_dir/setRC.tcl
 
-# Routed wires are extracted, and the clock estimate before routing is the
-# M5 figure that the tree was built with.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+set insertion_limit [dict create clk_core 350.0 clk_half 420.0 clk_quarter 420.0]
+set skew_limit      80.0
+
+# -----------------------------------------------------------------------------
+# Tree root of each leaf
+# -----------------------------------------------------------------------------
+
+# A leaf belongs to the first cell above it that is not a buffer, inverter
+# or clock gate (a bypass mux), or else to the clock pin.
+set net_root [dict create]
+proc tree_root {net} {
+  set walked {}
+  while {![dict exists $::net_root $net]} {
+    lappend walked $net
+    set root ""
+    foreach bterm [$net getBTerms] {
+      set root "pin [$bterm getName]"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$root eq "" && $driver eq "NULL"} {
+      set root "undriven net [$net getName]"
+    }
+    if {$root ne ""} {
+      dict set ::net_root $net $root
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      dict set ::net_root $net [$inst getName]
+      break
+    }
   }
-}
-if {$routed} {
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef [file rootname $::env(REPORT)].spef
-  read_spef [file rootname $::env(REPORT)].spef
-} else {
-  set_wire_rc -clock -layer M5
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-if {!$routed} {
-  estimate_parasitics -placement
+  set root [dict get $::net_root $net]
+  foreach step $walked {
+    dict set ::net_root $step $root
+  }
+  return $root
 }
 
 # -----------------------------------------------------------------------------
-# Leaf arrivals per clock
+# Leaves
 # -----------------------------------------------------------------------------
 
-# The divider flops hang on the clk_core port net ahead of the tree, as
-# clock-generation logic. They are not leaves of any clock, so they are left
-# out of every figure here.
-set port_nets {}
-foreach port {clk_core clk_ring} {
-  lappend port_nets [[[$block findBTerm $port] getNet] getName]
-}
-
-set report [open $::env(REPORT) w]
-puts $report "Clock tree figures, [file tail $::env(CLOCK_SDC)], $::env(CLOCK_CORNER) corner, late arrivals in ps"
-puts $report ""
-puts $report [format "%-12s %7s %9s %9s %9s %9s" clock leaves earliest mean latest skew]
-
-set means    [dict create]
-set earliest [dict create]
-set latest   [dict create]
-set unclocked 0
-foreach clock_object [all_clocks] {
-  set clock [get_name $clock_object]
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_full_name [get_nets -of_objects $pin]] in $port_nets} {
-      continue
-    }
-    set pin_clocks {}
-    foreach pin_clock [get_property $pin clocks] {
-      lappend pin_clocks [get_name $pin_clock]
-    }
-    if {$clock ni $pin_clocks} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-      incr unclocked
-      continue
-    }
-    lappend arrivals $arrival
-  }
-  if {[llength $arrivals] == 0} {
+# The divider flops are clock-generation logic. They hang on the clk_core
+# pin net ahead of the tree and clock only the bypass muxes, so they are
+# left out of every figure.
+set core_net [[$block findBTerm clk_core] getNet]
+set dividers {}
+set leaves [dict create]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] eq $core_net} {
+    lappend dividers $name
     continue
   }
+  set pin_clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $pin_clocks] != 1} {
+    lappend unclocked "$name ([llength $pin_clocks] clocks)"
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked "$name (no rising arrival)"
+    continue
+  }
+  set key [list [lindex $pin_clocks 0] [tree_root [$iterm getNet]]]
+  dict lappend leaves $key $arrival
+}
+
+if {$mode eq "func" && [llength $dividers] == 0} {
+  session_error "no divider flop on the clk_core pin net"
+}
+
+# A flop is left out only if its output reaches, through buffers and
+# inverters, the root cell of a tree or another divider flop.
+set roots [lsort -unique [dict values $net_root]]
+set divider_insts [lmap name $dividers {[sta::sta_to_db_pin [get_pins $name]] getInst}]
+foreach inst $divider_insts {
+  set found 0
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  for {set step 0} {$step < 8 && !$found && [llength $queue] > 0} {incr step} {
+    set next {}
+    foreach net $queue {
+      foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} {
+          continue
+        }
+        set cell [$load getInst]
+        if {[$cell getName] in $roots || ($cell in $divider_insts && $cell ne $inst)} {
+          set found 1
+        } elseif {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+          lappend next [[$cell findITerm Y] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  if {!$found} {
+    session_error "[$inst getName] is on the clk_core pin net but reaches no tree root"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+proc figures {arrivals} {
   set arrivals [lsort -real $arrivals]
   set total 0.0
   foreach value $arrivals {
     set total [expr {$total + $value}]
   }
-  set mean [expr {$total / [llength $arrivals]}]
-  dict set means    $clock $mean
-  dict set earliest $clock [lindex $arrivals 0]
-  dict set latest   $clock [lindex $arrivals end]
-  puts $report [format "%-12s %7d %9.1f %9.1f %9.1f %9.1f" $clock [llength $arrivals] \
-    [lindex $arrivals 0] $mean [lindex $arrivals end] \
-    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  return [list [llength $arrivals] [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] \
+    [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
-if {[dict exists $means clk_core]} {
-  puts $report ""
+say "Clock trees in $mode mode, late arrivals at register and SRAM clock pins (ps)"
+say ""
+say [format "%-12s %-40s %7s %9s %9s %9s %9s" clock "tree root" leaves earliest mean latest skew]
+set clock_arrivals [dict create]
+foreach key [lsort [dict keys $leaves]] {
+  lassign $key clock root
+  set arrivals [dict get $leaves $key]
+  dict lappend clock_arrivals $clock {*}$arrivals
+  say [format "%-12s %-40s %7d %9.1f %9.1f %9.1f %9.1f" $clock $root {*}[figures $arrivals]]
+}
+foreach clock $expected {
+  if {![dict exists $clock_arrivals $clock]} {
+    session_error "no register clocked by $clock"
+  }
+}
+say ""
+say "The divider flops are clock-generation logic on the clk_core pin net, ahead"
+say "of the tree, and feed the bypass muxes. They are left out of every figure:"
+foreach name $dividers {
+  say "  $name"
+}
+if {$mode eq "shift"} {
+  say ""
+  say "test_mode selects clk_core at the bypass muxes, so the trees below them"
+  say "are clk_core leaves here. They keep the insertion limit of the divided"
+  say "clocks, and the skew of clk_core covers every tree."
+}
+
+# -----------------------------------------------------------------------------
+# Limits
+# -----------------------------------------------------------------------------
+
+set failed 0
+proc judge {name value limit} {
+  if {$limit eq ""} {
+    say [format "%-62s %9.1f %9s  %s" $name $value "-" "no limit"]
+    return
+  }
+  set result [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  if {$result eq "FAIL"} {
+    set ::failed 1
+  }
+  say [format "%-62s %9.1f %9.1f  %s" $name $value $limit $result]
+}
+
+say ""
+say [format "%-62s %9s %9s  %s" check value limit result]
+foreach key [lsort [dict keys $leaves]] {
+  lassign $key clock root
+  lassign [figures [dict get $leaves $key]] count earliest mean latest skew
+  if {[dict exists $insertion_limit $clock]} {
+    set limit [dict get $insertion_limit $clock]
+    if {$mode eq "shift" && ![string match "pin *" $root]} {
+      set limit [dict get $insertion_limit clk_half]
+    }
+  } else {
+    set limit ""
+  }
+  judge "$clock insertion, $root" $latest $limit
+}
+foreach clock $expected {
+  lassign [figures [dict get $clock_arrivals $clock]] count earliest mean latest skew
+  judge "$clock skew" $skew $skew_limit
+}
+
+if {$mode eq "func"} {
+  say ""
+  set core_mean [lindex [figures [dict get $clock_arrivals clk_core]] 2]
   foreach clock {clk_half clk_quarter} {
-    if {[dict exists $means $clock]} {
-      puts $report [format "%-12s mean leaf arrival %+.1f ps against clk_core" $clock \
-        [expr {[dict get $means $clock] - [dict get $means clk_core]}]]
-    }
+    set mean [lindex [figures [dict get $clock_arrivals $clock]] 2]
+    say [format "%-12s mean leaf arrival %+.1f ps against clk_core" $clock [expr {$mean - $core_mean}]]
   }
 }
 
-# -----------------------------------------------------------------------------
-# Crossing register pairs
-# -----------------------------------------------------------------------------
+if {[llength $unclocked] > 0} {
+  say ""
+  say "[llength $unclocked] register clock pins without exactly one clock:"
+  foreach entry [lrange $unclocked 0 19] {
+    say "  $entry"
+  }
+  set failed 1
+}
 
-# A bound on the arrival difference of any register pair between two
-# core-derived clocks, from the leaf extremes of each
-set derived {}
-foreach clock {clk_core clk_half clk_quarter} {
-  if {[dict exists $means $clock]} {
-    lappend derived $clock
-  }
+say ""
+if {$failed} {
+  say "CLOCK FAIL"
+} else {
+  say "CLOCK PASS"
 }
-puts $report ""
-puts $report [format "%-12s %-12s %10s" clock clock "bound(ps)"]
-foreach first $derived {
-  foreach second $derived {
-    if {[string compare $first $second] >= 0} {
-      continue
-    }
-    set bound [expr {max([dict get $latest $second] - [dict get $earliest $first], \
-                         [dict get $latest $first] - [dict get $earliest $second])}]
-    puts $report [format "%-12s %-12s %10.1f" $first $second $bound]
-  }
-}
-if {$unclocked > 0} {
-  puts $report ""
-  puts $report "$unclocked register clock pins without a rising arrival"
-}
-puts $report ""
 close $report
-
-report_clock_latency >> $::env(REPORT)
-report_clock_skew -setup >> $::env(REPORT)
-report_clock_skew -hold >> $::env(REPORT)
-puts [exec cat $::env(REPORT)]
+exit $failed
