@@ -237,34 +237,34 @@ scan-shift-fails:
 # -----------------------------------------------------------------------------
 
 # Every stage from the committed files, then the sign-off command in both
-# modes at both corners, then the project's own checks on the final
-# database. Each check runs even when an earlier one fails, and the target
-# fails at the end if any of them did.
-OWN_CHECKS := scan-shift netlist-sim fourstate-sim phase-sim crossing-report clock-check slvt-share
-OWN_VARS   := SCAN_DB=$(FLOW_DIR)/final.odb NETLIST=$(FLOW_DIR)/final.v
+# modes at both corners beside the own checks that need no parasitics, then
+# the crossing and clock checks, which read the SPEF that sign-off
+# extracts. Each check runs even when another fails, and the target fails
+# at the end if any of them did.
+OWN_CHECKS_EARLY := scan-shift netlist-sim fourstate-sim phase-sim slvt-share
+OWN_CHECKS_LATE  := crossing-report clock-check
+OWN_VARS         := SCAN_DB=$(FLOW_DIR)/final.odb NETLIST=$(FLOW_DIR)/final.v SIM_JOBS=4
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run own-checks-early own-checks-late
 
 signoff: final $(FLOW_DIR)/final.v
-	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@mkdir -p build
+	@: > build/own_checks.txt
+	status=0; $(MAKE) --no-print-directory -j2 signoff-run own-checks-early || status=1; \
+	$(MAKE) --no-print-directory own-checks-late || status=1; \
+	cat build/own_checks.txt; exit $$status
 
 signoff-run:
 	signoff run signoff/pae.toml -j $(THREADS) --record 2>&1 | tee build/signoff.log
 
-own-checks:
-	@mkdir -p build
-	@: > build/own_checks.txt
-	@for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check $(OWN_VARS); then \
+own-checks-early own-checks-late:
+	@status=0; for check in $(OWN_CHECKS_$(if $(findstring early,$@),EARLY,LATE)); do \
+	    if $(MAKE) --no-print-directory $$check $(OWN_VARS) > build/own_$$check.log 2>&1; then \
 	        echo "PASS  $$check" >> build/own_checks.txt; \
 	    else \
-	        echo "FAIL  $$check" >> build/own_checks.txt; \
+	        echo "FAIL  $$check" >> build/own_checks.txt; status=1; \
 	    fi; \
-	done
-	@cat build/own_checks.txt
-	! grep -q '^FAIL' build/own_checks.txt
+	done; exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration
