@@ -40,17 +40,25 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("min-inst-label-size", "100000")
 
-# Only the M9 straps keep the platform's colours, or with routed = 1 the
-# signal layers M2 to M7 as well. Cells and macros are redrawn as filled
+# Only the M9 straps keep the platform's colours. With routed = 1 the
+# signal layers M2 to M7 are drawn solid instead. Cells and macros are redrawn as filled
 # boxes on two layers of their own, because their LEF views show little at
-# this scale. Taps and the grid's via cells are left out.
+# this scale, and a routed picture shows the macros alone. Taps and the
+# grid's via cells are left out.
+routed = globals().get("routed", "0")
 shown = {(90, 0)}
-if globals().get("routed", "0") == "1":
-    shown |= {(number, 0) for number in (20, 30, 40, 50, 60, 70)}
+wire_colours = {}
+if routed == "1":
+    wire_colours = {20: 0x7fb2d9, 30: 0x3c78b4, 40: 0x58a55c, 50: 0xe0a030, 60: 0xc0504d, 70: 0x8064a2}
+    shown = set((number, 0) for number in wire_colours)
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     properties.visible = (properties.source_layer, properties.source_datatype) in shown
+    if properties.visible and properties.source_layer in wire_colours:
+        properties.fill_color = wire_colours[properties.source_layer]
+        properties.frame_color = wire_colours[properties.source_layer]
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 
@@ -62,7 +70,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("fakeram"):
         top.shapes(macro_layer).insert(instance.bbox())
-    elif not name.startswith(("TAPCELL", "VIA", "FILLER", "DECAP")):
+    elif routed != "1" and not name.startswith(("TAPCELL", "VIA", "FILLER", "DECAP")):
         top.shapes(cell_layer).insert(instance.bbox())
 
 for source, fill in (("1000/0", 0x4a90c0), ("1001/0", 0x505050)):

@@ -4,6 +4,13 @@
 
 read_db $::env(INPUT_DB)
 
-# Tap cells have no logic and no simulation model
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL} \
-    $::env(OUTPUT_VERILOG)
+# Tap, filler and decap cells have no logic and no simulation model.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(OUTPUT_VERILOG)

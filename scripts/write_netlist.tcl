@@ -6,8 +6,8 @@ read_db $::env(INPUT_DB)
 
 # Physical-only cells carry no logic and have no simulation model.
 set physical {}
-foreach master [[ord::get_db] getLibs] {
-  foreach cell [$master getMasters] {
+foreach library [[ord::get_db] getLibs] {
+  foreach cell [$library getMasters] {
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} {
       lappend physical [$cell getName]
     }
