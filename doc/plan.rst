@@ -582,8 +582,18 @@ Utilization                     49.3%               49.6% at the floorplan (run 
 Burst cycles                    about 3,010         2,997 in the bench workload run (run r04)
 Logic power                     7.8 mW              sign-off power check on the workload activity
 Static IR drop                  within 3%           sign-off IR check
-Pin to divided tree root        about 130 ps        clock tree run, insertion and skew script
+Pin to divided tree root        about 130 ps        242.5 ps at SS after the clock tree (run r06)
 Crossing arrivals               within 50 ps        crossing report at SS and FF
 Hold delay at SRAM inputs       about 90 ps at FF   hold at FF after the clock tree
 Flip-flops and chain length     10,000 and 650      scan insertion
 ==============================  ==================  ================================================
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit 7916898, the last commit that changed a file
+under ``rtl/``. The first full run to GDS (run r06) called for no RTL
+change. From the freeze on, continuous integration holds the benches to 90%
+of the RTL's lines and branches (signoff's coverage check, with no
+exclusion), and every later RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
