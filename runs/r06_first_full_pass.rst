@@ -71,9 +71,21 @@ went from 20,177 um2 at placement to 20,821 um2 (52%).
 3. Global route
 ===============
 
-Global routing finished with no overflow in one extra pass, at 17.2% of the
-routing resources (M2 24.3%, M3 37.4%, M4 7.7%, M5 9.9%, M6 7.1%, M7 1.5%)
-and 625,333 um of wire. Repair on the routed estimate found 2 slew misses
+Global routing finished with no overflow in one extra pass, with 625,333 um
+of wire. The router's congestion report (``5_1_global_route.log``):
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              835726        203264           24.32%             0 /  0 /  0
+  M3             1115431        417531           37.43%             0 /  0 /  0
+  M4              858138         66298            7.73%             0 /  0 /  0
+  M5              915727         90883            9.92%             0 /  0 /  0
+  M6              663330         47258            7.12%             0 /  0 /  0
+  M7              463520          7137            1.54%             0 /  0 /  0
+  Total          4851872        832371           17.16%             0 /  0 /  0
+
+M2 and M3 carry most of the demand, and the upper layers stay lightly used. Repair on the routed estimate found 2 slew misses
 and 31 setup endpoints and no hold miss at SS; the worst clk_core setup
 slack is then +0.12 ps.
 
@@ -116,7 +128,10 @@ Hold, func              -6.7    +1.5    -0.3
 Hold, shift             -111.6  -92.5   -81.7
 ======================  ======  ======  ======
 
-The failing checks and their causes:
+The worst setup path at SS is inside the detector's CORDIC, from
+``u_detector.u_cordic.rotate_down`` to ``u_detector.u_cordic.x_value[16]``
+(+13.1 ps, ``timing/func/SS/setup.rpt`` of the sign-off run). The
+failing checks and their causes:
 
 * slack: 4 hold endpoints at SS and 1 at FF in func, within 7 ps, where
   the flow had repaired to +15 ps on estimated wires. In shift, each
