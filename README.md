@@ -82,8 +82,10 @@ and the phase simulation (`make phase-sim`) in Icarus on the RTL and the
 final netlist, the crossing report (`make crossing-report`), insertion delay
 and skew per clock in both modes (`make clock-check`) and the SLVT share
 (`make slvt-share`). Each own check has a `-fails` target that shows it
-rejecting a broken input. Run r06 took about 4 hours on this machine
-(detailed routing 58 minutes on 14 threads, `signoff run` 35 minutes).
+rejecting a broken input. In run r06 the stages took 6,209 s
+(detailed routing 3,472 s of it, on 14 threads, 35 GB) and the sign-off run
+with the own checks 2,651 s, about 2.5 hours in all on this machine, not
+counting a first detailed route that was stopped (record r06).
 
 ## RTL freeze
 
