@@ -63,9 +63,8 @@ synthesis through global placement and scan stitching with its failure checks
 supply), the floorplan check and its failing demonstration, and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an empty
-HOME took 37.9 minutes (2,275 s) at commit 8ac929c, while detailed routing
-used 8 of the 15 cores beside it; at commit c8148d1, alone, it took 27.4
-minutes.
+HOME took 29.6 minutes (1,778 s) at commit 9b673be on this 15-core
+machine, with nothing else running.
 
 ## Sign-off
 
