@@ -108,7 +108,7 @@ place: $(FLOW_DIR)/3_place.odb
 # Clock trees, routing and final
 # -----------------------------------------------------------------------------
 
-ROUTE_STAGES := 4_1_cts 4_2_shift_hold 4_cts 5_1_global_route 5_2_route 6_final
+ROUTE_STAGES := 4_1_cts 4_2_shift_hold 4_3_shift_hold_fast 4_cts 5_1_global_route 5_2_route 6_final
 SHIFT_SDC    ?= constraints/pae_shift.sdc
 export SHIFT_SDC
 
@@ -119,19 +119,21 @@ $(FLOW_DIR)/shift_hold.stamp: FORCE
 	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/shift_hold.tcl $(SHIFT_SDC),)
 
 # One corner a session: the trees, setup and slow hold at SS, shift hold at
-# SS, then hold at FF, then routing repair at SS again
+# SS and at FF, then hold at FF, then routing repair at SS again
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.stamp
 $(FLOW_DIR)/4_2_shift_hold.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/shift_hold.stamp
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_2_shift_hold.odb $(FLOW_DIR)/hold.stamp
+$(FLOW_DIR)/4_3_shift_hold_fast.odb: $(FLOW_DIR)/4_2_shift_hold.odb $(FLOW_DIR)/shift_hold.stamp
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_3_shift_hold_fast.odb $(FLOW_DIR)/hold.stamp
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/global_route.stamp
 
 $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/4_2_shift_hold.odb $(FLOW_DIR)/5_1_global_route.odb: export FLOW_CORNERS = slow
-$(FLOW_DIR)/4_cts.odb: export FLOW_CORNERS = fast
+$(FLOW_DIR)/4_3_shift_hold_fast.odb $(FLOW_DIR)/4_cts.odb: export FLOW_CORNERS = fast
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/route.stamp
-# The hold ECO of mk/eco.mk (make eco) is not chained here yet. Its first
-# round on run r07 ran out of memory in its detailed routing (49 GB on 10
-# threads), so the final stage takes the routed database as it stands.
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/final.stamp
+# The hold ECO of mk/eco.mk times the routed database on sign-off's
+# extraction in both modes at SS and FF, and fixes what misses with delay
+# cells before the final stage. It copies the routed database when nothing
+# misses.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/final.stamp
 
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(ROUTE_STAGES))):
 	INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports \

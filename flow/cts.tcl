@@ -272,12 +272,19 @@ puts "cts: [dict size $sram_clocks] SRAM clock pins held off the trees"
 
 # Level balancing keeps the gated branches (detector, correlator lanes) at
 # the depth of the free register trees. About 10,600 sinks over 40,000 um2
-# give clusters of 30 flops within about 11 um, and the diameter of 60 um
-# bounds the sparse corners. M4 to M7 carried under 10% of their capacity
-# in the last global route, so the upper half of each tree takes the
+# give clusters of 45 flops within about 13 um. Clusters of 30 (run r07)
+# made the detector's gated tree four H-tree levels deep; 45 takes one
+# level off the larger trees and brought the balanced means from 410 to
+# 386 ps at SS on placement estimates (trial on the r08 placement: 30/60
+# gave 410.5, 45/30 385.5, 60/35 425.6 with more balance stages, 45/30
+# with 100 um between buffers 401.1 and 87.5 ps of clk_core skew). The
+# diameter of 30 um splits sparse clusters: in run r07 a 60 um bound let
+# one leaf of 30 sinks spread over 28 by 87 um, whose pins saw 75.0 ps of
+# slew at TT (limit 60). M4 to M7 carried under 10% of their capacity in
+# the last global route, so the upper half of each tree takes the
 # builder's double-spacing rule there, which cuts the trunks' coupling.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr half \
+  -sink_clustering_size 45 -sink_clustering_max_diameter 30 -apply_ndr half \
   -dont_use_dummy_load -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL
 
 # A new clock buffer on an input net, placed at a point and legalized later
@@ -321,7 +328,11 @@ proc tree_leaves {root} {
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
 # above the nearest register leaf. It then arrives with that leaf's flops,
-# and the long wire sits on a trunk net rather than on a leaf.
+# and the long wire sits on a trunk net rather than on a leaf. The SRAM
+# clock pin is 25 fF, and the BUFx4 of run r07 took 72 to 108 ps at SS on
+# sign-off's parasitics to drive it, which made the SRAMs the latest leaf of
+# every clock (444.0 ps on clk_half against 373.5 ps at the mean). A
+# BUFx16f in SLVT drives it as fast as a leaf buffer drives its flops.
 set leaf_nets [dict create]
 set sram_count 0
 dict for {iterm root} $sram_clocks {
@@ -342,7 +353,7 @@ dict for {iterm root} $sram_clocks {
     error "cts: no register leaf under [$root getName] for [[$iterm getInst] getName]"
   }
   set parent [[[[net_driver $best] getInst] findITerm A] getNet]
-  $iterm connect [clock_buffer clock_sram_[incr sram_count] BUFx4_ASAP7_75t_L $parent \
+  $iterm connect [clock_buffer clock_sram_[incr sram_count] BUFx16f_ASAP7_75t_SL $parent \
     [list [expr {int($pin_x)}] [expr {int($pin_y)}]]]
   puts [format "cts: %-48s beside %-32s %6.1f um" [[$iterm getInst] getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
@@ -464,9 +475,11 @@ set delay_count 0
 # settle) with delay at the root of the early side. The bypass legs
 # match the dividers, so shift keeps this balance, and the means sit
 # together so that local skew has most of the 50 ps crossing target. The
-# stage delay is relearned from every round.
+# stage delay starts at the 29 ps seen in run r07 (a start of 25 ps rounded
+# a 41 ps gap up to two stages and overshot) and is relearned from every
+# round.
 set roots $root_nets
-set stage_delay 25.0
+set stage_delay 29.0
 set balance [open $::env(REPORT_DIR)/4_cts_balance.rpt w]
 puts $balance [format "%-6s %-12s %-9s %-9s %-9s %s" round clock mean earliest latest action]
 set last_means ""
