@@ -91,6 +91,177 @@ foreach {name source} $port_clocks {
 
 set raw $::env(OUTPUT_LIB).raw
 write_timing_model -library_name ${design}_$::env(MODE)_$corner -cell_name $design $raw
+set file [open $raw]
+set text [read $file]
+close $file
+
+# -----------------------------------------------------------------------------
+# Clock-to-output against load
+# -----------------------------------------------------------------------------
+
+# The writer times each output with no load and then moves only the
+# driver's own delay along the load axis, so the delay that a load adds
+# on the wire to the port is lost. Behind a long port wire that made the
+# model up to 19 ps early at 10 fF (result_data at FF, run r07). Each
+# clock-to-output table and its transition are therefore timed again at
+# the load of every table point, less the pin capacitance.
+set port_spef $::env(HANDOFF_WORK)/port_nets_$corner.spef
+set source [open $::env(SPEF)]
+set out [open $port_spef.tmp w]
+while {[gets $source line] >= 0} {
+  if {![string match {\*D_NET *} $line]} {
+    puts $out $line
+    continue
+  }
+  set net [list $line]
+  while {[gets $source line] >= 0} {
+    lappend net $line
+    if {[string match {\*END*} $line]} {
+      break
+    }
+  }
+  if {[lsearch -regexp $net {^\*P \S+ O\M}] >= 0} {
+    puts $out [join $net \n]
+  }
+}
+close $source
+close $out
+file rename -force $port_spef.tmp $port_spef
+
+set model_outputs {}
+set pin_starts [regexp -all -indices -inline {\n\s*pin\("[^"]+"\) \{} $text]
+lappend pin_starts [list [string length $text] [string length $text]]
+for {set i 0} {$i < [llength $pin_starts] - 1} {incr i} {
+  set first [lindex $pin_starts $i 0]
+  set last  [expr {[lindex $pin_starts [expr {$i + 1}] 0] - 1}]
+  set group [string range $text $first $last]
+  if {![regexp {^\s*pin\("([^"]+)"\) \{\s*direction : output;} $group -> name]} {
+    continue
+  }
+  set types [regexp -all -inline {timing_type : \w+;} $group]
+  if {[llength $types] == 0} {
+    continue
+  }
+  if {$types ne {{timing_type : rising_edge;}} && $types ne {{timing_type : falling_edge;}}} {
+    error "handoff_model: output $name has timing types $types, not one clock edge"
+  }
+  if {![regexp {capacitance : ([0-9.]+);} $group -> capacitance] ||
+      ![regexp {cell_rise\(\w+\) \{\s*index_1\("([^"]+)"\)} $group -> axis]} {
+    error "handoff_model: no capacitance or load axis on output $name"
+  }
+  set tables {}
+  foreach table {cell_rise rise_transition cell_fall fall_transition} {
+    set pattern [string map [list TABLE $table] {TABLE\(\w+\) \{[^\}]*values\("([^"]*)"\)}]
+    if {![regexp -indices $pattern $group -> values]} {
+      error "handoff_model: no $table table on output $name"
+    }
+    lassign $values start end
+    lappend tables $table [list [expr {$first + $start}] [expr {$first + $end}] \
+                             [split [string map {" " ""} [string range $group $start $end]] ,]]
+  }
+  lappend model_outputs $name [dict create capacitance $capacitance \
+                                 axis [split [string map {" " ""} $axis] ,] tables $tables]
+}
+if {[llength $model_outputs] == 0} {
+  error "handoff_model: no clocked output in the written model"
+}
+
+# Loads by table point, the first at no load
+proc output_timing {outputs point} {
+  global divider port_spef
+  dict for {name output} $outputs {
+    set load 0.0
+    if {$point >= 0} {
+      set load [expr {max(0.0, [lindex [dict get $output axis] $point] - [dict get $output capacitance])}]
+    }
+    set_load $load [get_ports $name]
+  }
+
+  # OpenSTA keeps a net's reduced parasitics through a later set_load, so
+  # the port nets are read again to take their new loads.
+  sta::set_path_divider $divider
+  read_spef $port_spef
+  sta::set_path_divider /
+  sta::find_timing
+
+  set timing {}
+  dict for {name output} $outputs {
+    set vertex [lindex [sta::Pin_vertices [sta::get_port_pin [get_ports $name]]] 0]
+    foreach edge {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+      if {$path eq "NULL" || $path eq ""} {
+        error "handoff_model: no path to output $name"
+      }
+      set arrival [expr {[$path arrival] * 1e12}]
+      set slew [expr {[get_property [get_ports $name] slew_max_$edge] * 1.0}]
+      dict set timing $name $edge [list $arrival $slew]
+    }
+  }
+  return $timing
+}
+
+proc interpolate {axis values x} {
+  for {set i 1} {$i < [llength $axis] - 1 && [lindex $axis $i] < $x} {incr i} {}
+  lassign [lrange $axis [expr {$i - 1}] $i] x0 x1
+  lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+unset_timing_derate
+set points [llength [dict get [lindex $model_outputs 1] axis]]
+set measured {}
+for {set point -1} {$point < $points} {incr point} {
+  lappend measured [output_timing $model_outputs $point]
+}
+
+# The writer's own table holds the no-load delay at the pin capacitance.
+# A larger gap means that the two were not timed alike.
+set replacements {}
+dict for {name output} $model_outputs {
+  set axis [dict get $output axis]
+  set capacitance [dict get $output capacitance]
+  if {[llength $axis] != $points || [lindex $axis end] <= $capacitance} {
+    error "handoff_model: the load axis of output $name does not reach past its pin"
+  }
+  set reached [expr {[lsearch -real -bisect $axis $capacitance] + 1}]
+  foreach {table edge column} {cell_rise rise 0 rise_transition rise 1 cell_fall fall 0 fall_transition fall 1} {
+    lassign [dict get $output tables $table] start end written
+    set unloaded [lindex [dict get [lindex $measured 0] $name $edge] $column]
+    if {$column == 0} {
+      set writer [interpolate $axis $written $capacitance]
+      if {abs($writer - $unloaded) > 1.0} {
+        error [format "handoff_model: %s %s times %.2f ps at no load, the writer %.2f ps" \
+                 $name $edge $unloaded $writer]
+      }
+    }
+
+    # Points below the pin capacitance cannot occur. They lie on the line
+    # through the no-load value and the first point past it, and a
+    # transition there keeps at least the writer's value.
+    set values {}
+    set first_load [lindex $axis $reached]
+    set first_value [lindex [dict get [lindex $measured [expr {$reached + 1}]] $name $edge] $column]
+    for {set point 0} {$point < $points} {incr point} {
+      set load [lindex $axis $point]
+      if {$point < $reached} {
+        set value [expr {$unloaded + ($first_value - $unloaded) * ($load - $capacitance)
+                         / ($first_load - $capacitance)}]
+      } else {
+        set value [lindex [dict get [lindex $measured [expr {$point + 1}]] $name $edge] $column]
+      }
+      if {$column == 1} {
+        set value [expr {max($value, [lindex $written $point])}]
+      }
+      lappend values [format %.5f $value]
+    }
+    lappend replacements [list $start $end [join $values ,]]
+  }
+}
+foreach replacement [lsort -integer -decreasing -index 0 $replacements] {
+  lassign $replacement start end values
+  set text [string replace $text $start $end $values]
+}
+puts "handoff_model: clock-to-output of [dict size $model_outputs] outputs timed at $points loads"
 
 # -----------------------------------------------------------------------------
 # Liberty corrections
@@ -99,9 +270,6 @@ write_timing_model -library_name ${design}_$::env(MODE)_$corner -cell_name $desi
 # The writer leaves an empty comment, an area without its semicolon that
 # counts only the cells, and the supply ports as signal pins. The block
 # takes its die area and pg_pin groups with a voltage map.
-set file [open $raw]
-set text [read $file]
-close $file
 
 proc replace_once {pattern replacement what} {
   upvar text text
