@@ -373,6 +373,14 @@ Clock gates are ICG cells behind ``pae_clock_gate``. They stop the idle
 lanes, the correlator between bursts and the detector outside a window, and
 scan_en opens all of them.
 
+scan_en is constant in both modes, so only its slew limit (320 ps) binds
+it. It reaches about 10,400 SE pins through a tree that the placement
+stage builds from the pins' positions: a BUFx4f for every group of at most
+24 pins, a BUFx8 for every group of at most 12 buffers above them, and the
+port buffer at the top (three levels, 584 buffers). Left to the repair
+step, which puts no fanout bound on it, the net became chains of long-wire
+buffers with up to 115 pins each (run r07).
+
 7. Floorplan
 ============
 

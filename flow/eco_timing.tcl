@@ -142,11 +142,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[llength $loads] != 1} {
     continue
   }
-  set rise [expr {[get_property $loads arrival_min_rise] - [get_property $input arrival_min_rise]}]
-  set fall [expr {[get_property $loads arrival_min_fall] - [get_property $input arrival_min_fall]}]
-  if {abs($rise) > 1e6 || abs($fall) > 1e6} {
+
+  # A cell on a path that this mode disables (a scan input in func) has
+  # infinite arrivals, whose difference is not a number.
+  set arrivals [list [get_property $loads arrival_min_rise] [get_property $input arrival_min_rise] \
+                  [get_property $loads arrival_min_fall] [get_property $input arrival_min_fall]]
+  set timed 1
+  foreach arrival $arrivals {
+    if {![string is double -strict $arrival] || [catch {expr {abs($arrival) > 1e6}} far] || $far} {
+      set timed 0
+    }
+  }
+  if {!$timed} {
     continue
   }
+  lassign $arrivals load_rise input_rise load_fall input_fall
+  set rise [expr {$load_rise - $input_rise}]
+  set fall [expr {$load_fall - $input_fall}]
   puts $table [format "stage\t%s\t%s\t%.2f" $name [[$inst getMaster] getName] [expr {min($rise, $fall)}]]
   incr stages
 }

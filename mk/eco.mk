@@ -73,7 +73,7 @@ done; \
 failed=0; \
 for session in $$sessions; do \
     if ! wait $${session%%:*}; then \
-        echo "eco: timing session $${session#*:} failed"; grep -h "ERROR" $${session#*:}.log | tail -n 5; failed=1; \
+        echo "eco: timing session $${session#*:} failed"; { grep -h "ERROR" $${session#*:}.log | tail -n 5 || true; }; failed=1; \
     fi; \
 done; \
 test $$failed -eq 0; \
