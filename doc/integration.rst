@@ -20,10 +20,11 @@ M8 and M9 carry power only. Ports, registers and behaviour are given in the
 interface specification, and sizes, clocking and floorplan in the design
 specification.
 
-The block is not signed off. The figures below come from run r07, which
-changed the clock generation (design specification, section 4.2), opened a
-2.16 um gap between stacked SRAMs and buffered every port, unless another
-run is named. Pin positions are those of run r06 where the table says so.
+The block is not signed off. The figures below come from run r08, which
+rebuilt the design of run r07 from placement on with larger clock clusters
+and a bounded scan enable tree, unless another run is named. Run r08 kept
+the floorplan, pins and scan chains of run r07. Pin positions are those of
+run r06 where the table says so.
 
 2. Pins
 =======
@@ -110,24 +111,24 @@ clocked by clk_core.
 
 The chip balances its own registers on these ports against the block's
 clock latency. The figures below were measured by the clock check on the
-final database of run r07 with sign-off's extracted parasitics, as late
+final database of run r08 with sign-off's extracted parasitics, as late
 arrivals with the 5% derate, from the clock pin to the register and SRAM
 clock pins (ps).
 
 ===========  ============  ============  ============  ============
 Clock        SS mean       SS latest     FF mean       FF latest
 ===========  ============  ============  ============  ============
-clk_core     374.1         419.6         248.8         284.4
-clk_half     373.5         444.0         242.7         288.5
-clk_quarter  397.5         431.9         238.0         252.1
-clk_ring     69.9          74.1          44.9          48.2
+clk_core     348.8         375.3         233.5         262.3
+clk_half     359.7         384.1         234.3         256.9
+clk_quarter  369.8         382.7         224.1         237.8
+clk_ring     69.4          73.4          44.8          48.0
 ===========  ============  ============  ============  ============
 
 In ``shift`` the three core-derived trees form one clock whose leaves
-spread from 341.4 to 425.9 ps at SS and from 220.0 to 284.4 ps at FF (run
-r07). The r07 figures miss the specification's insertion limits at SS
-(350 ps on clk_core, 420 ps on the divided clocks). The Liberty model of a
-signed-off run will carry the latency that the chip must use.
+spread from 313.3 to 375.3 ps at SS and from 205.1 to 262.3 ps at FF (run
+r08). The divided clocks meet the specification's 420 ps at SS, and
+clk_core misses its 350 ps by 25.3 ps. The Liberty model of a signed-off
+run will carry the latency that the chip must use.
 
 4. Sync pulse and resets
 ========================
@@ -193,8 +194,8 @@ disagree after a shift.
 The design is full scan, with 16 chains that start at scan_in[i] and end at
 scan_out[i]. ``shift`` holds test_mode and scan_en high and runs clk_core
 and clk_ring at 100 MHz. Chains 0 to 14 shift on clk_core and chain 15 on
-clk_ring. scan_en also opens every clock gate. The chains of run r07 are
-listed below.
+clk_ring. scan_en also opens every clock gate. The chains of runs r07 and
+r08 are listed below.
 
 =======  ======================  =====================  ===========
 Chains   Logic (clock in func)   Flip-flops per chain   Flip-flops
@@ -272,16 +273,16 @@ and 2.5 mW for each of the 3 fakeram_256x64, 34.5 mW in all. The design
 specification (section 10) estimates about 42 mW for the whole block, about
 60 mA. Sign-off's power and IR checks cannot run, because they simulate
 the final netlist without delays and the workload then fails at start-up.
-The project's own estimates take their place. On run r07 the workload
-draws 43.1 mW at TT (8.6 mW of logic with its own activity, 34.5 mW of
+The project's own estimates take their place. On run r08 the workload
+draws 43.0 mW at TT (8.5 mW of logic with its own activity, 34.5 mW of
 SRAM estimates), and the static drop from the 8 M9 pins of each rail is
-4.76 mV (0.68%) on VDD and 5.43 mV (0.78%) on VSS.
+5.04 mV (0.72%) on VDD and 4.93 mV (0.70%) on VSS.
 
 8. SRAMs
 ========
 
 The block holds 21 SRAMs of the kit's example macros in three columns.
-They are listed below with the x position of each column in run r07, where
+They are listed below with the x position of each column in runs r07 and r08, where
 each column stands on the south core edge with 2.16 um between stacked
 macros (abutted in run r06).
 
@@ -350,7 +351,7 @@ Target                                    Writes
 
 The crossing report and the phase simulation result are kept in ``doc``
 beside these notes, each written by its generator and naming its run, both
-from run r07.
+from run r08.
 
 11. Open items
 ==============
@@ -360,15 +361,18 @@ checks stands in the project's pending list with its figure.
 
 * No release run exists yet. Every figure in these notes will be replaced
   by the release run's.
-* Run r07 missed the insertion limits at SS, 50 ps at 48 of 2,764 crossing
-  register pairs at SS (worst 63.0 ps), hold in ``shift`` on the scan
-  inputs (worst -47.5 ps at FF), clock slew on one leaf (75.0 ps at TT) and
-  data slew on the scan enable net (378.6 ps at SS). Hold in ``func`` is
-  met at every corner.
+* Run r08 meets setup and hold in both modes at SS, TT and FF, data slew,
+  skew and the 50 ps crossing target at SS and FF. It misses the clk_core
+  insertion limit at SS (375.3 ps against 350 ps) and the clock slew limit
+  on one pin (61.53 ps against 60 ps at TT).
+* The result_data output buffers sit about 3.6 kOhm of wire from their
+  pins, which adds about 30 ps per 10 fF of chip load to their
+  clock-to-output. The Liberty model carries this since its tables are
+  timed at each load.
 * No hand-off set has been built from a release run yet, and how the
   Liberty model expresses the ports on clk_half and clk_quarter is to be
   checked on it.
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run
-  r07 (the divider phase simulation result beside these notes).
+  r08 (the divider phase simulation result beside these notes).

@@ -317,6 +317,29 @@ so the crossing target is carried by the sink clustering, which keeps the
 registers of one unit on nearby leaves, and is measured pair by pair by the
 crossing report.
 
+The trees are built with sink clusters of at most 45 registers within
+30 um, and each SRAM clock pin (25 fF) has a BUFx16f of its own beside it,
+fed from the trunk net above the nearest register leaf. Three tree designs
+were built to this budget. The measured insertion delays at SS in ``func``
+are listed below (extracted parasitics, 5% late derate).
+
+=====  ===============================================  ========  =========  ===========
+Run    Tree design                                      clk_core  clk_half   clk_quarter
+=====  ===============================================  ========  =========  ===========
+r06    dividers as scan flops, roots padded             398.4     423.3      447.5
+r07    short clock generation, clusters of 30 (60 um)   419.6     444.0      431.9
+r08    clusters of 45 (30 um), BUFx16f SRAM buffers     375.3     384.1      382.7
+=====  ===============================================  ========  =========  ===========
+
+The divided clocks meet 420 ps in run r08, and the clk_core target of
+350 ps is missed by 25.3 ps. The clk_core leaves must arrive with the
+divided ones, within the 50 ps crossing target, and the divided roots sit
+about 130 ps after the pin, with about 80 ps more of trunk (on placement
+estimates) from the pin on the north edge to the root of the clk_half
+register tree. The clk_core tree is therefore
+padded by one balance stage to the divided trees' mean. Meeting 350 ps
+would need the divided trees about 30 ps shallower than the r08 trees.
+
 Every crossing path among the core-derived clocks is listed with its slack
 at SS and FF in the crossing report, which also checks the 50 ps target.
 

@@ -1,14 +1,14 @@
 name,figure,value
 pae,bench_burst_cycles,2997
-pae,cell_area_um2,12070.6
+pae,cell_area_um2,11922
 pae,core_area_um2,40068.8
 pae,die_area_um2,40956.4
 pae,excepted_endpoints,586
 pae,exceptions,24
-pae,hold_slack_ns,-0.047479
+pae,hold_slack_ns,0.004292
 pae,max_delays_ns,10
 pae,period_ns,1
-pae,setup_slack_ns,0.01398
+pae,setup_slack_ns,0.013203
 pae,synth_cells,82488
 pae,timed_endpoints,45050
-pae,wire_length_um,496342
+pae,wire_length_um,499276

@@ -11,52 +11,53 @@ clocks (clk_core, clk_half, clk_quarter, clk_ring).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run r07 (commit e099af4): signal
+The picture is the routed design of run r08 (commit 0de0fbb): signal
 wires on M2 (light blue) to M7 (violet), the M6 supply straps in red, and
 the three SRAM columns in grey, their macros 2.16 um apart, with the
 ingress strip at the west edge and the logic of the detector and
 correlator between the columns.
 
-**Status: not signed off.** Run r07 rebuilt the design from synthesis to
-GDS with the redesigned clock generation, the SRAM stack gap and port
-buffers, and ran `signoff run` in both modes at SS, TT and FF. With the
-pending list brought up to date it ends SIGNOFF OPEN: routing, LVS, DRC,
-setup in both modes and hold in func pass, and three timing and slew
-classes stay open with gatesim, power, IR drop and one RTL comparison
-point (see Open). The own checks for clock insertion and crossing
-arrivals fail at SS.
+**Status: not signed off.** Run r08 rebuilt the design from placement to
+GDS with a bounded scan enable tree, larger clock clusters, fast SRAM clock
+buffers, shift hold at SS and FF and the hold ECO in the chain, and ran
+`signoff run` in both modes at SS, TT and FF. With the pending list brought
+up to date it ends SIGNOFF OPEN: setup and hold in both modes, data slew,
+routing, LVS and DRC pass, and one clock pin over its slew limit (61.53 ps
+against 60 ps at TT) stays open with gatesim, power, IR drop and one RTL
+comparison point (see Open). Of the own checks, only the clk_core insertion
+delay fails (375.3 ps against 350 ps at SS).
 
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
-r07 figures come from `make signoff` (signoff 1.6d, extracted parasitics)
-at commit e099af4 and the project's own checks on the final database of
-run r07. Where a check was rerun on the same database, the record says so.
+r08 figures come from `make signoff` (signoff 1.6d, extracted parasitics)
+at commit 0de0fbb and the project's own checks on the final database of
+run r08. Where a check was rerun on the same database, the record says so.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r07, e099af4 |
-| Bench runs | all pass | 16 of 16 items | r07, e099af4 |
-| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r07, e099af4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r07, e099af4 |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,869 logic cells, 89,408 placed (8,070 of them hold buffers) | r07, e099af4 |
-| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r07, e099af4 |
-| Setup, func, SS / TT / FF | no negative slack | +14.0 / +300.7 / +366.0 ps | r07, e099af4 |
-| Setup, shift, SS | no negative slack | +921.6 ps | r07, e099af4 |
-| Hold, func, SS / TT / FF | no negative slack | +4.7 / +12.5 / +6.4 ps | r07, e099af4 |
-| Hold, shift, SS / TT / FF | no negative slack | -32.0 / -37.6 / -47.5 ps, 9 to 10 scan_in endpoints (open) | r07, e099af4 |
-| Clock slew at the registers (TT) | 60 ps | 75.0 ps on 14 pins of one leaf (open) | r07, e099af4 |
-| Data slew | 320 ps | 378.6 ps on 373 scan enable pins at SS (open) | r07, e099af4 |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 30.6 ps at SS on clk_core (passes at 50 ps) | r07, e099af4 |
-| Routing markers, shorts, opens | none | 0, 0, 0 | r07, e099af4 |
-| DRC (flow deck, 85 of 425 windows) | no marker outside the stock rules | 0 | r07, e099af4 |
-| LVS (metal trace) | clean | clean | r07, e099af4 |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 419.6 / 444.0 / 431.9 ps (open); FF 284.4 / 288.5 / 252.1 ps | r07, e099af4; check rerun at 30eef3b |
-| Skew per clock (own check) | 80 ps | func SS 60.9 / 84.5 / 42.3 ps (clk_half open); shift SS 84.5 ps over the merged trees (open); FF passes | r07, e099af4; check rerun at 30eef3b |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 63.0 ps worst, 48 of 2,764 pairs over (open); FF passes (37.7 ps worst) | r07, e099af4 |
-| SLVT share (own check) | 28% of cells | 8.96% of logic cells | r07, e099af4 |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.1 mW: logic 8.6 mW, SRAM estimates 34.5 mW; 100% of pins active | r07, e099af4 |
-| Static IR drop (own stand-in) | 3% per rail | VDD 4.76 mV (0.68%), VSS 5.43 mV (0.78%) at TT, fed at the M9 pins | r07, e099af4 |
+| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r08, 0de0fbb |
+| Bench runs | all pass | 16 of 16 items | r08, 0de0fbb |
+| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r08, 0de0fbb |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r08, 0de0fbb |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,869 logic cells, 87,825 placed (6,153 of them hold buffers, 11 ECO delay cells) | r08, 0de0fbb |
+| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r08, 0de0fbb |
+| Setup, func, SS / TT / FF | no negative slack | +13.2 / +303.0 / +377.3 ps | r08, 0de0fbb |
+| Setup, shift, SS | no negative slack | +923.6 ps | r08, 0de0fbb |
+| Hold, func, SS / TT / FF | no negative slack | +17.6 / +13.8 / +4.3 ps | r08, 0de0fbb |
+| Hold, shift, SS / TT / FF | no negative slack | +12.5 / +13.8 / +4.3 ps | r08, 0de0fbb |
+| Clock slew at the registers (TT) | 60 ps | 61.53 ps on 1 of 10,388 pins (open) | r08, 0de0fbb |
+| Data slew | 320 ps | 307.7 ps worst at SS, 0 pins over | r08, 0de0fbb |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 25.9 ps at SS on clk_core (passes at 50 ps) | r08, 0de0fbb |
+| Routing markers, shorts, opens | none | 0, 0, 0 | r08, 0de0fbb |
+| DRC (flow deck, windows) | no marker outside the stock rules | 0 | r08, 0de0fbb |
+| LVS (metal trace) | clean | clean | r08, 0de0fbb |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 375.3 / 384.1 / 382.7 ps (clk_core open); FF 262.3 / 256.9 / 237.8 ps | r08, 0de0fbb |
+| Skew per clock (own check) | 80 ps | func SS 42.7 / 53.6 / 21.2 ps; shift SS 62.0 ps over the merged trees; FF passes | r08, 0de0fbb |
+| Crossing arrivals (own check) | 50 ps at SS and FF | SS 39.9 ps, FF 33.2 ps worst, no pair over | r08, 0de0fbb |
+| SLVT share (own check) | 28% of cells | 9.00% of logic cells | r08, 0de0fbb |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.0 mW: logic 8.5 mW, SRAM estimates 34.5 mW; 100% of 309,038 pins active | r08, 0de0fbb |
+| Static IR drop (own stand-in) | 3% per rail | VDD 5.04 mV (0.72%), VSS 4.93 mV (0.70%) at TT, fed at the M9 pins | r08, 0de0fbb |
 
 ## Test command
 
@@ -77,8 +78,9 @@ machine, while sign-off and own checks of run r07 shared it.
     make signoff THREADS=8
 
 It rebuilds every stage from the committed files (synthesis, floorplan,
-placement with port buffers and scan stitching, clock trees, shift and FF
-hold, global and detailed routing, final database, DEF and GDS), runs
+placement with port buffers, scan stitching and the scan enable tree, clock
+trees, shift hold at SS and FF, FF hold, global and detailed routing, the
+hold ECO on the routed database, final database, DEF and GDS), runs
 `signoff run signoff/pae.toml --record` (every group, both modes, SS, TT
 and FF), and runs the project's own checks on the final database: the scan
 shift through all 16 chains (`make scan-shift`), the 12 bench runs on the
@@ -89,11 +91,16 @@ phase-sim`) in Icarus on the RTL and the final netlist, the SLVT share
 insertion delay and skew per clock in both modes (`make clock-check`), and
 the power and static IR drop stand-ins (`make power-estimate`, `make
 ir-drop`). Each own check has a `-fails` target that shows it rejecting a
-broken input. In run r07 the stages took 8,200 s (detailed routing 5,500 s
-of it, on 10 threads, 33.2 GB, with other work sharing the machine) and
-the sign-off run 30 minutes beside the first own checks, with about an
-hour more for the late own checks. The scripted hold ECO (`make eco`) is
-not in the chain yet (see Open).
+broken input. The hold ECO (`mk/eco.mk`) times the routed database on
+sign-off's extraction in both modes at SS and FF, places delay cells on
+what misses and routes again, and copies the database when nothing misses.
+In run r08 the stages from placement on took 8,785 s: detailed routing
+4,222 s on 10 threads (32.7 GB) and the ECO's one round 3,268 s on 8
+threads (33.2 GB), because the router sweeps the whole die even for 120
+nets. The sign-off run took 29 minutes beside the first own checks, with
+about an hour more for the late own checks. A run from an empty build
+folder adds synthesis, floorplan and global placement (about 1,800 s in
+run r07).
 
 The deliverables of the requirements are written from the final database:
 `make crossing-doc CROSSING_RUN=NAME` (every crossing path with its slack
@@ -141,73 +148,69 @@ hold their clocks inverted and the mux wrapper holds the bypass leg.
 - Bit-exact reference model with generated cases; all bench runs bit-exact.
 - RTL of every unit at full size, LANES = 4; RTL freeze at 7916898 with
   one clock-generation change (741591b).
-- Flow from synthesis to GDS, run end to end as run r07: frozen outline,
-  2.16 um between stacked SRAMs (held by the floorplan check), port buffers
-  at every port, non-scan dividers behind a generation buffer, 16 stitched
-  chains, trees balanced within 15 ps of each other's means, shift hold
-  stage, global routing with no overflow, detailed routing to zero markers.
-- In run r07 (signoff at e099af4): setup met in both modes at SS, TT and
-  FF; hold met in func at every corner; routing with no marker, short or
-  open; LVS clean; DRC clean on the windows checked; tree, port buffers,
-  port skew, equivalence, crossings, constraints, exceptions, placement,
-  grid, macros, size and goals pass; bench, coverage and mutants pass.
+- Flow from synthesis to GDS, run end to end as run r07 and from placement
+  on as run r08: frozen outline, 2.16 um between stacked SRAMs (held by the
+  floorplan check), port buffers at every port, non-scan dividers behind a
+  generation buffer, 16 stitched chains, a bounded scan enable tree, trees
+  with clusters of 45 within 30 um and BUFx16f SRAM clock buffers, shift
+  hold at SS and FF, global routing with no overflow, detailed routing to
+  zero markers, and the hold ECO on the routed database in the chain.
+- In run r08 (signoff at 0de0fbb): setup and hold met in both modes at SS,
+  TT and FF; data slew within 320 ps; routing with no marker, short or
+  open; LVS clean; DRC clean; tree, port buffers, port skew, equivalence,
+  crossings, constraints, exceptions, placement, grid, macros, size and
+  goals pass; bench, coverage and mutants pass.
 - RTL comparison down from 82 registers to 1 (flip-flops keep their RTL
   names through synthesis).
-- Own checks on the final database of run r07: scan shift through all 16
+- Own checks on the final database of run r08: scan shift through all 16
   chains (0 errors), 48 of 48 netlist runs, four-state start-up, phase at
   16 release offsets and three single-domain resets on the RTL and the
-  netlist, SLVT share 8.96%.
+  netlist, SLVT share 9.00%, crossing arrivals within 50 ps at SS and FF,
+  skew within 80 ps in both modes, divided-clock insertion within 420 ps.
+- Hold buffers down from 8,070 (r07) to 6,153 (r08).
 - Power and IR stand-ins, each with a failing demonstration, and the
-  crossing report, phase result and hand-off views as make targets.
+  crossing report, phase result and hand-off views as make targets. The
+  hand-off Liberty check passes at SS, TT and FF on the r07 views since
+  the model's clock-to-output tables are timed at each load (542e0a5).
 
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off run of r07 ends SIGNOFF OPEN (a rerun of `signoff run` on the
-same database after the list was updated; the run inside `make signoff`
-ended FAIL only on the r06 rows that no longer matched a miss).
+the sign-off run of r08 ends SIGNOFF OPEN (a rerun of `signoff run` on
+the same database after the list was updated; the run inside `make
+signoff` ended FAIL only on the rows of slack and electrical, whose misses
+were gone).
 
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, retried on the r07 netlists, and
+  shared edge. Every gatesim run fails, retried on the r08 netlists, and
   power and IR cannot run the workload. `make netlist-sim` stands in for
   gatesim (48 of 48), `make power-estimate` and `make ir-drop` for the
   other two.
-- Hold in shift: 9 to 10 endpoints from scan_in ports to the first flop
-  of their chains miss by up to 47.5 ps at FF. The scripted ECO (`make
-  eco`) fixed them in its first round, but its detailed routing ran out
-  of memory (49 GB on 10 threads), so it is not chained into `make
-  signoff` yet.
-- Clock slew: 14 pins of one clk_core leaf see 75.0 ps at TT (limit
-  60 ps); the leaf's 30 sinks spread over 28 by 87 um. The tree stage
-  needs a smaller cluster diameter.
-- Data slew: 373 scan enable pins see up to 378.6 ps at SS (limit
-  320 ps), because repair_design chained BUFx24 buffers with 80 to 115
-  loads each on scan_en. The placement stage needs a fanout bound for it.
+- Clock slew: one pin (u_correlator.g_lane[3].u_lane.u_cmul.k1[11]) sees
+  61.53 ps at TT (limit 60 ps), on the BUFx12 leaf of the lane 3
+  multiplier. The tree stage needs a stronger driver or a smaller cluster
+  where a leaf is near the limit (r07: 14 pins, 75.0 ps).
 - RTL comparison: u_ring_node.ring_out_data[63] differs only before the
   first ring response (a flop without reset that synthesis ties off).
-- Clock insertion (own check): at SS 419.6 ps on clk_core (limit 350),
-  444.0 and 431.9 ps on the divided clocks (limit 420). The divided roots
-  now sit 127 ps after the pin (242.5 ps in r06), but the clk_core tree
-  itself reaches its mean leaf 355 ps after the pin before balancing,
-  set by the detector's 4,572-sink gated branch, and balancing pads the
-  other clocks to it. clk_half skew is 84.5 ps at SS in func, and the
-  merged trees in shift 84.5 ps (115.4 ps in r06). FF passes.
-- Crossing arrivals (own check): 48 of 2,764 register pairs exceed
-  50 ps at SS (worst 63.0 ps, capture SRAMs on clk_core against
-  correlator registers on clk_half); FF passes.
-- Hold buffers: 8,070 in r07 against 7,322 in r06. They follow the rx
-  port registers' late leaves and the SRAM hold time more than the
-  crossings (run record r07).
+- Clock insertion (own check): clk_core reaches 375.3 ps at SS (limit
+  350 ps) after three tree designs (r06 398.4, r07 419.6, r08 375.3 ps).
+  Its leaves must arrive with the divided clocks', whose roots sit about
+  130 ps after the pin and which meet their own 420 ps (384.1 and
+  382.7 ps), so the clk_core tree is padded to them. FF passes.
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
   (analysis in the commit of 8551db4).
-- Hand-off views: `make handoff` wrote every view from the r07 database.
-  The LEF check passes; the Liberty check fails on 5, 13 and 18 of 2,454
-  arcs at SS, TT and FF, all result_data clock-to-output arcs where the
-  model is up to 15 ps early at SS (the writer leaves out the wire between
-  the last driver and the pin).
+- The result_data output buffers sit about 3.6 kOhm of wire from their
+  pins (found while correcting the hand-off model), which costs about
+  30 ps per 10 fF of chip load. Not changed.
+- The ECO's detailed routing sweeps the whole die even for a few nets
+  (54 minutes and 33.2 GB for 120 nets in run r08). In run r08 its second
+  analysis stopped on a script fault (fixed in 0de0fbb) and the stage was
+  completed by hand with the same commands (run record r08).
+- Hand-off views: not written from run r08 yet. No hand-off view is
+  committed.
 - Release 1.0 is not made: no clean `make signoff` run has signed the
   block off, so no tag and no committed hand-off views yet.
