@@ -236,9 +236,13 @@ after it added 2,781 (6,068 in run r07).
 9. Not done and noticed
 =======================
 
-No tree stage was run again for the one clock pin over its slew limit. The
-hand-off views were not written from this run. The hand-off model's check
-was corrected on the r07 views (commit 542e0a5), and its investigation
+No tree stage was run again for the one clock pin over its slew limit.
+``make handoff`` wrote every view from this run's database after sign-off
+(models 144 to 207 s a corner on 2 threads), and its checks pass: the LEF
+against the DEF, and the Liberty models against flat timing on 2,454 arcs
+at SS, TT and FF. No view is committed, because the block is not signed
+off. The hand-off model had been corrected on the r07 views (commit
+542e0a5), and that investigation
 found the result_data output buffers about 3.6 kOhm of wire away from
 their pins, which costs about 30 ps per 10 fF of chip load. That was not
 changed. The ECO's routing sweeps the whole die even for 120 nets, which

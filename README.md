@@ -70,8 +70,8 @@ synthesis through global placement and scan stitching with its failure checks
 supply), the floorplan check and its failing demonstration, and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an empty
-HOME passed in 30.3 minutes (1,819 s) at commit e099af4 on this 15-core
-machine, while sign-off and own checks of run r07 shared it.
+HOME passed in 28.6 minutes (1,716 s) at commit 902451d on this 15-core
+machine, while the hand-off views of run r08 were written beside it.
 
 ## Sign-off
 
@@ -210,7 +210,8 @@ were gone).
   (54 minutes and 33.2 GB for 120 nets in run r08). In run r08 its second
   analysis stopped on a script fault (fixed in 0de0fbb) and the stage was
   completed by hand with the same commands (run record r08).
-- Hand-off views: not written from run r08 yet. No hand-off view is
-  committed.
+- Hand-off views: `make handoff` wrote every view from the r08 database,
+  and both checks pass on them (LEF; Liberty on 2,454 arcs at SS, TT and
+  FF). None is committed, because the block is not signed off.
 - Release 1.0 is not made: no clean `make signoff` run has signed the
   block off, so no tag and no committed hand-off views yet.
