@@ -125,6 +125,11 @@ module pae_config (
     if (quarter_reset) begin
       state              <= STATE_IDLE;
       response_valid     <= 1'b0;
+      // The opcode is reset so that the response register holds a defined
+      // value before the first response. Without it synthesis tied bit 3
+      // (set in every opcode written) to 1, and the ring output register
+      // behind it could not be proved equal to the RTL.
+      response_opcode    <= 4'd0;
       sync_error_clear   <= 1'b0;
       context_req        <= 1'b0;
       tpl_req            <= 1'b0;
