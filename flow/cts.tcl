@@ -359,6 +359,77 @@ dict for {iterm root} $sram_clocks {
     [expr {$best_distance / double($dbu)}]]
 }
 
+# The builder's cluster diameter is a goal, not a bound: in run r08 one leaf
+# of the lane 3 multiplier took 45 sinks over 8 by 74 um, and its pins saw
+# 68.2 ps of slew at SS on placement estimates (61.53 ps at TT on sign-off's
+# parasitics, limit 60), against 52.8 ps on the next worst leaf. A leaf
+# whose sinks span more than 40 um is split across its longer side: the
+# half away from its buffer moves to a buffer of the same size at that
+# half's centre, fed from the same parent net, so both halves keep the
+# leaf's depth for the balance below.
+set split_span [expr {40 * $dbu}]
+set leaf_split_count 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $split_span} {
+    continue
+  }
+  set axis [expr {$height > $width ? 2 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low  [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set driver_position [expr {$axis == 2 ? $driver_y : $driver_x}]
+  set low_end [lindex $low end $axis]
+  set high_start [lindex $high 0 $axis]
+  # The half farther from the buffer moves.
+  if {abs($driver_position - $low_end) < abs($driver_position - $high_start)} {
+    set moved $high
+  } else {
+    set moved $low
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set centre [list [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set master [[[$driver getInst] getMaster] getName]
+  set new_net [clock_buffer clock_split_[incr leaf_split_count] $master $parent $centre]
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  puts [format "cts: %s spans %.1f by %.1f um; %d of its %d sinks moved to clock_split_%d" \
+    [$net getName] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
+    [llength $moved] [llength $sinks] $leaf_split_count]
+}
+puts "cts: $leaf_split_count loose leaves split"
+
 # A strong buffer at the pin drives the clk_core tree, and the generation
 # buffer goes back on the port net beside it.
 set tree_heads {}
@@ -574,6 +645,45 @@ for {set round 0} {$round < 8} {incr round} {
 close $balance
 puts [exec cat $::env(REPORT_DIR)/4_cts_balance.rpt]
 
+# A leaf driver whose sinks see more than 55 ps of slew at SS on placement
+# estimates takes the next size up. The limit is 60 ps at TT on sign-off's
+# parasitics, which read about 0.9 of the SS estimate in run r08.
+set slew_report [open $::env(REPORT_DIR)/4_cts_leaf_slew.rpt w]
+set upsized 0
+set worst_leaf 0.0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [get_pins [[$iterm getInst] getName]/CLK]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  set worst_leaf [expr {max($worst_leaf, $worst)}]
+  if {$worst <= 55.0} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "BUFx12_ASAP7_75t_SL"} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    incr upsized
+    puts $slew_report [format "%-60s %6.1f ps  %s -> BUFx16f_ASAP7_75t_SL" [$net getName] $worst $master]
+  } else {
+    puts $slew_report [format "%-60s %6.1f ps  %s kept" [$net getName] $worst $master]
+  }
+}
+puts $slew_report [format "worst leaf slew at SS before upsizing: %.1f ps; %d drivers upsized" $worst_leaf $upsized]
+close $slew_report
+puts [exec cat $::env(REPORT_DIR)/4_cts_leaf_slew.rpt]
+estimate_parasitics -placement
+
+# The reference pins of the port budgets follow the balanced trees.
+read_flow_sdc
 # The reference pins of the port budgets follow the balanced trees.
 read_flow_sdc
 
