@@ -287,6 +287,54 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels 
   -sink_clustering_size 45 -sink_clustering_max_diameter 30 -apply_ndr half \
   -dont_use_dummy_load -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL
 
+# The builder can leave a register on a branch net: in the first try of the
+# release run's tree stage, u_correlator.corr_h[19] hung on a clk_half
+# branch that spans about 90 um and drives 11 leaf buffers and five SRAM
+# clock buffers, and saw 83.0 ps of slew at SS on estimates. Each register
+# on a net that also drives leaf buffers moves to the nearest leaf fed from
+# the same net, so it keeps its leaf depth and a short wire.
+set moved_sinks 0
+foreach net [$block getNets] {
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [string match clknet_leaf_* [$output getName]]} {
+        lappend leaves $inst
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0 || [llength $leaves] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved_sinks
+    puts [format "cts: %s moved from %s to the leaf of %s, %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+puts "cts: $moved_sinks registers moved from branch nets to leaves"
+
 # A new clock buffer on an input net, placed at a point and legalized later
 proc clock_buffer {name master input location} {
   set inst   [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
