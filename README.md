@@ -27,6 +27,16 @@ against 60 ps at TT) stays open with gatesim, power, IR drop and one RTL
 comparison point (see Open). Of the own checks, only the clk_core insertion
 delay fails (375.3 ps against 350 ps at SS).
 
+**Since run r08** (commits 6e4f46e to fb3ce57, not yet measured by a
+finished run): the configuration response opcode has a reset, so the
+register behind it can be proved against the RTL; the tree stage splits
+leaves whose sinks span more than 40 um, upsizes a leaf driver over 55 ps
+at SS on estimates and moves registers that the builder leaves on branch
+nets to a leaf; and the hold ECO routes again when the router stops on a
+pin without access point. signoff/pending no longer lists the RTL
+comparison point and the clock slew pin, which the release run r09 judges.
+Until its record lands, the figures below are those of run r08.
+
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
