@@ -196,6 +196,33 @@ foreach inst $added {
   }
 }
 
+# The router can stop with DRT-1231 (a pin without access point) on a pin
+# whose net the round did not touch: in run r09 it stopped after 39 minutes
+# on u_correlator.high_beat[380]/SI, a flop far from every new delay cell.
+# A failed detailed_route leaves the database without usable wires (a
+# second call in the same session routed the whole die again and stopped
+# at 512 markers after its six iterations), so mk/eco.mk runs the round
+# again in a new session with such pins listed in ECO_CLEAR_PINS, and the
+# wires of every net on their cells are rerouted with the ECO nets.
+if {[info exists ::env(ECO_CLEAR_PINS)] && [file exists $::env(ECO_CLEAR_PINS)]} {
+  set clear_file [open $::env(ECO_CLEAR_PINS)]
+  foreach pin_name [split [string trim [read $clear_file]] \n] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: $pin_name in $::env(ECO_CLEAR_PINS) names no cell of the design"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+    puts "eco: nets of [$inst getName] rerouted for $pin_name"
+  }
+  close $clear_file
+}
+
 # The old wires of a touched net still end at the moved-away pin.
 set touched [lsort -unique $touched]
 foreach net $touched {
@@ -229,41 +256,8 @@ while {[available_gb] < $::env(ECO_ROUTE_FREE_GB)} {
   after 60000
 }
 
-# The router can stop with DRT-1231 (a pin without access point) on a pin
-# whose net the ECO did not touch: in the first round of run r09 it stopped
-# after 39 minutes on u_correlator.high_beat[380]/SI. The wires of every
-# net on that pin's cell are then destroyed and routed again with the ECO
-# nets, at most three times.
 set drc_report $::env(REPORT_DIR)/7_eco_round${round}_drc.rpt
-# The error that the router throws carries only its number, so its log is
-# teed into a string to find the pin.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "eco: detailed routing failed in attempt $attempt: $message"
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: detailed routing failed on $pin_name, whose cell is not in the design: $message"
-  }
-  global_route -start_incremental
-  set cleared {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend cleared [$net getName]
-    }
-  }
-  global_route -end_incremental
-  puts "eco: attempt $attempt stopped on $pin_name without access point; wires of [llength $cleared] nets destroyed ([join $cleared {, }]) and routed again"
-}
+detailed_route -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report
 
 set markers [drt::detailed_route_num_drvs]
 set drc_file [open $drc_report]

@@ -16,6 +16,10 @@ ECO_HOLD_TARGET      ?= 4
 ECO_SETUP_MARGIN     ?= 5
 ECO_MAX_STAGES       ?= 16
 ECO_ROUTE_ITERATIONS ?= 6
+# A round whose router stops on a pin without access point (DRT-1231) runs
+# again in a new session with that pin's nets rerouted, up to this many
+# attempts in all.
+ECO_ATTEMPTS         ?= 3
 ECO_MARKER_LIMIT     ?= 0
 
 # The platform bars every *xp* cell, the HB delay cells among them, so the
@@ -88,7 +92,7 @@ endef
 
 $(ECO_DIR)/eco.stamp: FORCE
 	@mkdir -p $(ECO_DIR)
-	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_tables.tcl flow/eco_check.tcl flow/eco_markers.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),$(ECO_ROUNDS) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_STAGE_SS) $(ECO_STAGE_FF) $(ECO_MAX_STAGES) $(ECO_ROUTE_ITERATIONS) $(ECO_MARKER_LIMIT))
+	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_tables.tcl flow/eco_check.tcl flow/eco_markers.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),$(ECO_ROUNDS) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_STAGE_SS) $(ECO_STAGE_FF) $(ECO_MAX_STAGES) $(ECO_ROUTE_ITERATIONS) $(ECO_MARKER_LIMIT) $(ECO_ATTEMPTS))
 
 # Analysis N times the database of round N-1 (the input for N = 1). A round
 # fixes what its analysis found and routes again. The stage ends at the
@@ -106,12 +110,26 @@ $(ECO_OUTPUT): $(ECO_INPUT) $(ECO_DIR)/eco.stamp
 	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
 	        echo "eco: hold or setup misses remain after $(ECO_ROUNDS) rounds, see $(ECO_REPORT)"; exit 1; \
 	    fi; \
-	    INPUT_DB=$$database OUTPUT_DB=$(ECO_WORK)/round$$round.odb REPORT_DIR=$(ECO_REPORT_DIR) \
-	        ECO_ROUND=$$round ECO_REPORT=$(ECO_REPORT) FLOW_CORNERS=slow THREADS=$(ECO_THREADS) \
-	        ECO_TABLES="$(foreach m,func shift,$(foreach c,SS FF,$(ECO_WORK)/analysis$${round}_$(m)_$(c).tsv))" \
-	        /usr/bin/time -f "7_eco round $$round fix and route: %e s, peak %M kB" -a -o $(ECO_DIR)/stage_times.txt \
-	        $(ECO_OPENROAD) -threads $(ECO_THREADS) -log $(ECO_WORK)/round$$round.log flow/eco.tcl > /dev/null || \
-	        { grep -E "ERROR|Error" $(ECO_WORK)/round$$round.log | tail -n 12; exit 1; }; \
+	    attempt=1; \
+	    while true; do \
+	        if INPUT_DB=$$database OUTPUT_DB=$(ECO_WORK)/round$$round.odb REPORT_DIR=$(ECO_REPORT_DIR) \
+	            ECO_ROUND=$$round ECO_REPORT=$(ECO_REPORT) FLOW_CORNERS=slow THREADS=$(ECO_THREADS) \
+	            ECO_CLEAR_PINS=$(ECO_WORK)/round$$round.clear \
+	            ECO_TABLES="$(foreach m,func shift,$(foreach c,SS FF,$(ECO_WORK)/analysis$${round}_$(m)_$(c).tsv))" \
+	            /usr/bin/time -f "7_eco round $$round attempt $$attempt fix and route: %e s, peak %M kB" -a -o $(ECO_DIR)/stage_times.txt \
+	            $(ECO_OPENROAD) -threads $(ECO_THREADS) -log $(ECO_WORK)/round$$round.log flow/eco.tcl > /dev/null; then \
+	            break; \
+	        fi; \
+	        cp $(ECO_WORK)/round$$round.log $(ECO_WORK)/round$${round}_attempt$$attempt.log; \
+	        pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_WORK)/round$$round.log); \
+	        if [ -z "$$pins" ] || [ $$attempt -ge $(ECO_ATTEMPTS) ]; then \
+	            grep -E "ERROR|Error" $(ECO_WORK)/round$$round.log | tail -n 12; exit 1; \
+	        fi; \
+	        echo "$$pins" >> $(ECO_WORK)/round$$round.clear; \
+	        echo "eco: round $$round attempt $$attempt stopped on a pin without access point, run again with:"; \
+	        cat $(ECO_WORK)/round$$round.clear; \
+	        attempt=$$((attempt + 1)); \
+	    done; \
 	    ECO_DRC_REPORT=$(ECO_REPORT_DIR)/7_eco_round$${round}_drc.rpt tclsh flow/eco_markers.tcl; \
 	    database=$(ECO_WORK)/round$$round.odb; round=$$((round + 1)); \
 	done; \
