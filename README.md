@@ -27,15 +27,19 @@ against 60 ps at TT) stays open with gatesim, power, IR drop and one RTL
 comparison point (see Open). Of the own checks, only the clk_core insertion
 delay fails (375.3 ps against 350 ps at SS).
 
-**Since run r08** (commits 6e4f46e to fb3ce57, not yet measured by a
-finished run): the configuration response opcode has a reset, so the
-register behind it can be proved against the RTL; the tree stage splits
-leaves whose sinks span more than 40 um, upsizes a leaf driver over 55 ps
-at SS on estimates and moves registers that the builder leaves on branch
-nets to a leaf; and the hold ECO routes again when the router stops on a
-pin without access point. signoff/pending no longer lists the RTL
-comparison point and the clock slew pin, which the release run r09 judges.
-Until its record lands, the figures below are those of run r08.
+**Run r09** (release attempt, record `runs/r09_release.rst`) built commit
+e57ff99 from an empty build folder with the changes for run r08's open
+items: a reset on the configuration response opcode (6e4f46e), clock
+leaves split where their sinks span more than 40 um and registers moved
+off branch nets (d26df05, e57ff99). It reached detailed routing with zero
+markers, setup +19.3 ps at SS, and then its hold ECO stopped twice on a pin
+without access point (DRT-1231), so no final database was signed off, no
+release was made and the hand-off views, crossing report and phase result
+stay those of run r08. On the routed database before the ECO, signoff's
+rtl check passes (every register proved, closing the last RTL comparison
+point), and the clock slew check fails on 35 pins of four full leaves
+(66.30 ps against 60 ps at TT). The ECO now reruns a stopped round in a
+new session (f71e6d3).
 
 ## Targets and measured results
 
@@ -49,14 +53,15 @@ run r08. Where a check was rerun on the same database, the record says so.
 | Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r08, 0de0fbb |
 | Bench runs | all pass | 16 of 16 items | r08, 0de0fbb |
 | Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r08, 0de0fbb |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r08, 0de0fbb |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (the same on the RTL of 6e4f46e) | r08, 0de0fbb; 6e4f46e |
 | Cells | about 88,000 planned (revised), 100,000 ceiling | 76,869 logic cells, 87,825 placed (6,153 of them hold buffers, 11 ECO delay cells) | r08, 0de0fbb |
 | Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r08, 0de0fbb |
-| Setup, func, SS / TT / FF | no negative slack | +13.2 / +303.0 / +377.3 ps | r08, 0de0fbb |
+| Setup, func, SS / TT / FF | no negative slack | +13.2 / +303.0 / +377.3 ps; +19.3 ps at SS before the ECO | r08, 0de0fbb; r09, e57ff99 |
 | Setup, shift, SS | no negative slack | +923.6 ps | r08, 0de0fbb |
 | Hold, func, SS / TT / FF | no negative slack | +17.6 / +13.8 / +4.3 ps | r08, 0de0fbb |
 | Hold, shift, SS / TT / FF | no negative slack | +12.5 / +13.8 / +4.3 ps | r08, 0de0fbb |
-| Clock slew at the registers (TT) | 60 ps | 61.53 ps on 1 of 10,388 pins (open) | r08, 0de0fbb |
+| Clock slew at the registers (TT) | 60 ps | 61.53 ps on 1 of 10,388 pins (open); 66.30 ps on 35 of 10,391 pins before the ECO (open) | r08, 0de0fbb; r09, e57ff99 |
+| RTL comparison (signoff rtl) | every register proved | 7 of 7 items, every register proved, on the routed database before the ECO | r09, e57ff99 |
 | Data slew | 320 ps | 307.7 ps worst at SS, 0 pins over | r08, 0de0fbb |
 | Port registers against their mean arrival | 5% of the period or 30 ps | 25.9 ps at SS on clk_core (passes at 50 ps) | r08, 0de0fbb |
 | Routing markers, shorts, opens | none | 0, 0, 0 | r08, 0de0fbb |
@@ -170,8 +175,9 @@ hold their clocks inverted and the mux wrapper holds the bypass leg.
   open; LVS clean; DRC clean; tree, port buffers, port skew, equivalence,
   crossings, constraints, exceptions, placement, grid, macros, size and
   goals pass; bench, coverage and mutants pass.
-- RTL comparison down from 82 registers to 1 (flip-flops keep their RTL
-  names through synthesis).
+- RTL comparison: every register proved in run r09 (82 unproved in run
+  r06, 1 in runs r07 and r08), with flip-flop names kept through
+  synthesis and the response opcode reset (6e4f46e).
 - Own checks on the final database of run r08: scan shift through all 16
   chains (0 errors), 48 of 48 netlist runs, four-state start-up, phase at
   16 release offsets and three single-domain resets on the RTL and the
@@ -198,12 +204,12 @@ were gone).
   power and IR cannot run the workload. `make netlist-sim` stands in for
   gatesim (48 of 48), `make power-estimate` and `make ir-drop` for the
   other two.
-- Clock slew: one pin (u_correlator.g_lane[3].u_lane.u_cmul.k1[11]) sees
-  61.53 ps at TT (limit 60 ps), on the BUFx12 leaf of the lane 3
-  multiplier. The tree stage needs a stronger driver or a smaller cluster
-  where a leaf is near the limit (r07: 14 pins, 75.0 ps).
-- RTL comparison: u_ring_node.ring_out_data[63] differs only before the
-  first ring response (a flop without reset that synthesis ties off).
+- Clock slew: run r08 had one pin over 60 ps at TT (61.53 ps) on a loose
+  leaf, which the leaf split removed. On the routed database of run r09,
+  35 pins of four full leaves of 45 sinks (BUFx12 in SLVT) read up to
+  66.30 ps, 1.27 to over 1.45 times the tree stage's SS estimate, so the
+  stage's 55 ps guard on estimates does not bound routed slew. Not yet
+  tried: a stronger driver or fewer sinks on every full leaf.
 - Clock insertion (own check): clk_core reaches 375.3 ps at SS (limit
   350 ps) after three tree designs (r06 398.4, r07 419.6, r08 375.3 ps).
   Its leaves must arrive with the divided clocks', whose roots sit about
@@ -223,5 +229,13 @@ were gone).
 - Hand-off views: `make handoff` wrote every view from the r08 database,
   and both checks pass on them (LEF; Liberty on 2,454 arcs at SS, TT and
   FF). None is committed, because the block is not signed off.
-- Release 1.0 is not made: no clean `make signoff` run has signed the
-  block off, so no tag and no committed hand-off views yet.
+- Release 1.0 is not made. The release attempt r09 stopped in the hold
+  ECO: the router stopped after 39 minutes with DRT-1231 on
+  u_correlator.high_beat[380]/SI, a flop far from every new delay cell,
+  and a retry in the same session routed the whole die again and ended
+  with 512 markers. The rerun of a stopped round in a new session
+  (f71e6d3) has one trial (run record r09, section 6), and no build of it
+  from an empty folder has run. No tag, no committed hand-off views.
+- Run r09's tree stage padded clk_core by two balance stages (395.7 ps
+  estimated mean, against 388.2 ps in run r08), so its clk_core insertion
+  is likely above run r08's 375.3 ps; not measured.
