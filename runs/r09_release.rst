@@ -181,9 +181,13 @@ verdict SIGNOFF FAIL, as expected without the ECO):
   fF, 1.4 to 1.7 times the wire of the leaves numbered 60, 61 and 63 of
   the same tree. The leaf split did remove the loose leaf of run r08, but
   the guard of 55 ps on estimates is not a bound on routed slew. The row
-  in ``signoff/pending`` now carries these figures. Not yet tried: a
-  stronger driver or fewer sinks on every full leaf, and a guard on the
-  layers where leaves are routed.
+  in ``signoff/pending`` now carries these figures. The same estimate
+  with M3 or M2 clock wire (scratch sessions on the same database) reads
+  within 2.1 ps of the M5 one on every full leaf above 45 ps, so the
+  routed leaves carry more wire than the estimate rather than wire of
+  another layer. (One branch net with two registers, clknet_1_1__leaf_clk_half,
+  reads 61.9 ps with M2 wire; it is not among the routed misses.) Not yet tried: a stronger driver or fewer sinks on every full
+  leaf.
 
 The other groups (function, equivalence, crossings, layout, decks, power)
 were not run on r09.
