@@ -201,8 +201,28 @@ with the analysis tables of the ECO's first analysis and
 u_correlator.high_beat[380]/SI listed in the clear file, as the second
 attempt of ``mk/eco.mk`` would run it. The make loop itself (the pin read
 from the failed log, the new session) was not run; its pattern was run on
-the log of the first failure and yields that pin. The trial was started at
-08:53 (UTC) and had not ended when this record was first committed.
+the log of the first failure and yields that pin.
+
+The trial placed the same 25 delay cells on the 15 endpoints, rerouted
+302 nets (the 297 of the failed rounds and the five nets of the listed
+flop) and passed the first optimization pass where both earlier attempts
+had stopped. Its violations by pass ended 91, 80, 3, 3 and 0: 0 router
+markers, 3,081 s on 12 threads, 35.0 GB. The ECO's analysis of that
+database (``make eco-check``, sign-off's extraction, one session for each
+mode and corner) reads (ps):
+
+======  ======  ==========  ===========  ==========  ==========
+Mode    Corner  Worst hold  Worst setup  Below 0 ps  Below 4 ps
+======  ======  ==========  ===========  ==========  ==========
+func    SS      +28.3       +19.3        0           0
+func    FF      +2.8        +371.5       0           2
+shift   SS      +9.2        +929.2       0           0
+shift   FF      +2.8        +964.7       0           2
+======  ======  ==========  ===========  ==========  ==========
+
+Its status is clean, so the flow would end the stage there. The database
+is a trial in a scratch folder: no final database, GDS or sign-off run was
+made from it.
 
 7. Burn-down
 ============
@@ -213,8 +233,8 @@ routed database before the ECO.
 =====================  ==================  ==================  ==================  ==================  ==================================
 Class                  r06                 r07                 r08                 r09                 Cause found and fix made (r09)
 =====================  ==================  ==================  ==================  ==================  ==================================
-Hold after the ECO     func 4 / 1,         func 0, shift       0                   not reached (ECO    ECO stopped on DRT-1231; rerun in
-                       shift 51            10                                      stopped)            a new session (f71e6d3)
+Hold after the ECO     func 4 / 1,         func 0, shift       0                   0 in the trial of   ECO stopped on DRT-1231; rerun in
+                       shift 51            10                                      f71e6d3 (section 6) a new session (f71e6d3)
 Clock slew at TT       0 (56.0 ps)         14 pins, 75.0 ps    1 pin, 61.53 ps     35 pins on 4        leaf split removed the loose leaf;
                                                                                    leaves, 66.30 ps    full leaves route slower than
                                                                                                        estimated (open)

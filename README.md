@@ -234,8 +234,10 @@ were gone).
   u_correlator.high_beat[380]/SI, a flop far from every new delay cell,
   and a retry in the same session routed the whole die again and ended
   with 512 markers. The rerun of a stopped round in a new session
-  (f71e6d3) has one trial (run record r09, section 6), and no build of it
-  from an empty folder has run. No tag, no committed hand-off views.
+  (f71e6d3) was tried once on the r09 routed database with the stuck pin
+  listed: 0 markers in 3,081 s, and hold at least +2.8 ps in both modes at
+  SS and FF (run record r09, section 6). No build of f71e6d3 from an empty
+  folder has run. No tag, no committed hand-off views.
 - Run r09's tree stage padded clk_core by two balance stages (395.7 ps
   estimated mean, against 388.2 ps in run r08), so its clk_core insertion
   is likely above run r08's 375.3 ps; not measured.
