@@ -234,7 +234,7 @@ routed database before the ECO.
 Class                  r06                 r07                 r08                 r09                 Cause found and fix made (r09)
 =====================  ==================  ==================  ==================  ==================  ==================================
 Hold after the ECO     func 4 / 1,         func 0, shift       0                   0 in the trial of   ECO stopped on DRT-1231; rerun in
-                       shift 51            10                                      f71e6d3 (section 6) a new session (f71e6d3)
+                       shift 51            10                                      f71e6d3 (sect. 6)   a new session (f71e6d3)
 Clock slew at TT       0 (56.0 ps)         14 pins, 75.0 ps    1 pin, 61.53 ps     35 pins on 4        leaf split removed the loose leaf;
                                                                                    leaves, 66.30 ps    full leaves route slower than
                                                                                                        estimated (open)
