@@ -693,7 +693,10 @@ The RTL is frozen at commit 7916898. The first full run to GDS (run r06)
 called for one RTL change, in the clock generation (section 4.2): the
 divider registers hold their clocks inverted so that no inverter lies in the
 clock path, and the bypass mux wrapper holds the bypass leg and a select
-buffer. The r06 clock report is its reason. From the freeze on, continuous integration holds the benches to 90%
+buffer. The r06 clock report is its reason. A second change resets the
+configuration response opcode, whose bit 3 synthesis had tied to 1 so
+that signoff's rtl check could not prove the ring output register behind
+it (runs r07 and r08); that check is its reason. From the freeze on, continuous integration holds the benches to 90%
 of the RTL's lines and branches (signoff's coverage check, with no
 exclusion), and every later RTL change needs a reason from a report, a
 review or a failing test, given in its commit message.

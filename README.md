@@ -128,9 +128,12 @@ Liberty at SS, TT and FF, netlists, SPEF, SDC, DEF and a manifest, with
 ## RTL freeze
 
 The RTL is frozen at commit 7916898 (section 12 of the specification).
-Coverage runs in CI. One change followed, in the clock generation (commit
-741591b, with the r06 clock report as its reason): the divider registers
-hold their clocks inverted and the mux wrapper holds the bypass leg.
+Coverage runs in CI. Two changes followed, each with its reason in its
+commit message: the clock generation (commit 741591b, from the r06 clock
+report), where the divider registers hold their clocks inverted and the mux
+wrapper holds the bypass leg; and a reset of the configuration response
+opcode (commit 6e4f46e, from the unproved register of signoff's rtl check
+in runs r07 and r08).
 
 ## Tools
 
