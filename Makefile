@@ -63,9 +63,13 @@ $(FLOW_DIR)/global_place.stamp $(FLOW_DIR)/place.stamp: FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 
+# The flow's Makefile names 1_2_yosys.v and 1_2_yosys.sdc as two targets of
+# one rule, so under a parallel make it runs Yosys twice into one results
+# folder and one run reads the other's half-written mem.json. Its sub-make
+# therefore runs with -j1; Yosys and ABC still use THREADS.
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/synth.stamp
 	rm -rf $(ORFS_WORK)
-	$(TIMED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(TIMED) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	    WORK_HOME=$(ORFS_WORK) \
 	    VERILOG_FILES="$(abspath $(RTL_FILES))" \
