@@ -6,6 +6,10 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# The flow install of this machine; the environment may name another.
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
+
 THREADS      ?= 4
 FLOW_SDC     ?= constraints/pae_func.sdc
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
