@@ -523,6 +523,64 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 
+# A leaf driver whose sinks see more than 40 ps of slew at SS on placement
+# estimates, or that drives 40 registers or more, becomes a BUFx24, ahead
+# of the balance so that the balance sees its delay. The limit is 60 ps at
+# TT on sign-off's parasitics. A guard of 55 ps on estimates (run r09)
+# passed four full leaves of 45 sinks whose routed pins read 61.30 to
+# 66.30 ps at TT: the routed leaves carried 1.27 to over 1.45 times the
+# estimate, and one of them (13 by 21 um, 9.86 fF of routed wire) was
+# estimated under 40 ps. The estimate alone cannot bound the routed slew
+# of a full leaf, so every full leaf takes a stronger driver (200 of the
+# 249 leaves of run r09 had 45 sinks). At SS in SLVT and 46 fF, the
+# Liberty output slew of BUFx12 is 49.2 ps, of BUFx16f 39.7 and of BUFx24
+# 35.5, and BUFx16f and BUFx24 both load their parent with 2.35 fF; on the
+# r09 placement BUFx16f took the worst full leaf only from 50.8 to 44.6 ps
+# on estimates.
+set slew_report [open $::env(REPORT_DIR)/4_cts_leaf_slew.rpt w]
+set upsized 0
+set worst_leaf 0.0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [get_pins [[$iterm getInst] getName]/CLK]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      incr registers
+    }
+  }
+  set worst_leaf [expr {max($worst_leaf, $worst)}]
+  if {$worst <= 40.0 && $registers < 40} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$master in {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+    incr upsized
+    puts $slew_report [format "%-60s %6.1f ps %3d sinks  %s -> BUFx24_ASAP7_75t_SL" [$net getName] $worst $registers $master]
+  } else {
+    puts $slew_report [format "%-60s %6.1f ps %3d sinks  %s kept" [$net getName] $worst $registers $master]
+  }
+}
+puts $slew_report [format "worst leaf slew at SS before upsizing: %.1f ps; %d drivers upsized" $worst_leaf $upsized]
+estimate_parasitics -placement
+set worst_after 0.0
+foreach iterm [$block getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
+    set pin [get_pins [[$iterm getInst] getName]/CLK]
+    set worst_after [expr {max($worst_after, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+}
+puts $slew_report [format "worst register clock slew at SS after upsizing: %.1f ps" $worst_after]
+close $slew_report
+puts [exec cat $::env(REPORT_DIR)/4_cts_leaf_slew.rpt]
+
 # Loads of a root net other than the root-level pins
 proc tree_loads {net} {
   set loads {}
@@ -693,42 +751,6 @@ for {set round 0} {$round < 8} {incr round} {
 close $balance
 puts [exec cat $::env(REPORT_DIR)/4_cts_balance.rpt]
 
-# A leaf driver whose sinks see more than 55 ps of slew at SS on placement
-# estimates takes the next size up. The limit is 60 ps at TT on sign-off's
-# parasitics, which read about 0.9 of the SS estimate in run r08.
-set slew_report [open $::env(REPORT_DIR)/4_cts_leaf_slew.rpt w]
-set upsized 0
-set worst_leaf 0.0
-foreach net [$block getNets] {
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
-      set pin [get_pins [[$iterm getInst] getName]/CLK]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-  }
-  set worst_leaf [expr {max($worst_leaf, $worst)}]
-  if {$worst <= 55.0} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {$master eq "BUFx12_ASAP7_75t_SL"} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-    incr upsized
-    puts $slew_report [format "%-60s %6.1f ps  %s -> BUFx16f_ASAP7_75t_SL" [$net getName] $worst $master]
-  } else {
-    puts $slew_report [format "%-60s %6.1f ps  %s kept" [$net getName] $worst $master]
-  }
-}
-puts $slew_report [format "worst leaf slew at SS before upsizing: %.1f ps; %d drivers upsized" $worst_leaf $upsized]
-close $slew_report
-puts [exec cat $::env(REPORT_DIR)/4_cts_leaf_slew.rpt]
-estimate_parasitics -placement
 
 # The reference pins of the port budgets follow the balanced trees.
 read_flow_sdc
