@@ -20,11 +20,12 @@ M8 and M9 carry power only. Ports, registers and behaviour are given in the
 interface specification, and sizes, clocking and floorplan in the design
 specification.
 
-The block is not signed off. The figures below come from run r08, which
-rebuilt the design of run r07 from placement on with larger clock clusters
-and a bounded scan enable tree, unless another run is named. Run r08 kept
-the floorplan, pins and scan chains of run r07. Pin positions are those of
-run r06 where the table says so.
+The block is not signed off: release 1.0 is tagged with the open items of
+section 11. The figures below come from run r10, the release run of 1.0
+(commit a61ca4e, built from an empty build folder), unless another run is
+named. Pin positions are those of run r06 where the table says so; the pin
+placement stage has not changed since, and the r10 positions were not
+compared with them here.
 
 2. Pins
 =======
@@ -111,23 +112,23 @@ clocked by clk_core.
 
 The chip balances its own registers on these ports against the block's
 clock latency. The figures below were measured by the clock check on the
-final database of run r08 with sign-off's extracted parasitics, as late
+final database of run r10 with sign-off's extracted parasitics, as late
 arrivals with the 5% derate, from the clock pin to the register and SRAM
 clock pins (ps).
 
 ===========  ============  ============  ============  ============
 Clock        SS mean       SS latest     FF mean       FF latest
 ===========  ============  ============  ============  ============
-clk_core     348.8         375.3         233.5         262.3
-clk_half     359.7         384.1         234.3         256.9
-clk_quarter  369.8         382.7         224.1         237.8
-clk_ring     69.4          73.4          44.8          48.0
+clk_core     364.0         403.9         245.0         282.6
+clk_half     368.3         401.5         241.4         276.4
+clk_quarter  396.7         411.2         242.0         257.7
+clk_ring     68.4          71.6          44.1          46.8
 ===========  ============  ============  ============  ============
 
 In ``shift`` the three core-derived trees form one clock whose leaves
-spread from 313.3 to 375.3 ps at SS and from 205.1 to 262.3 ps at FF (run
-r08). The divided clocks meet the specification's 420 ps at SS, and
-clk_core misses its 350 ps by 25.3 ps. The Liberty model of a signed-off
+spread from 328.9 to 403.9 ps at SS and from 214.1 to 282.6 ps at FF (run
+r10). The divided clocks meet the specification's 420 ps at SS, and
+clk_core misses its 350 ps by 53.9 ps. The Liberty model of a signed-off
 run will carry the latency that the chip must use.
 
 4. Sync pulse and resets
@@ -194,19 +195,19 @@ disagree after a shift.
 The design is full scan, with 16 chains that start at scan_in[i] and end at
 scan_out[i]. ``shift`` holds test_mode and scan_en high and runs clk_core
 and clk_ring at 100 MHz. Chains 0 to 14 shift on clk_core and chain 15 on
-clk_ring. scan_en also opens every clock gate. The chains of runs r07 and
-r08 are listed below.
+clk_ring. scan_en also opens every clock gate. The chains of run r10 are
+listed below, as its scan shift check read them from the final database.
 
 =======  ======================  =====================  ===========
 Chains   Logic (clock in func)   Flip-flops per chain   Flip-flops
 =======  ======================  =====================  ===========
 0 to 7   clk_core                629 or 630             5,034
 8 to 13  clk_half                703                    4,218
-14       clk_quarter             941                    941
-15       clk_ring                192                    192
+14       clk_quarter             943                    943
+15       clk_ring                193                    193
 =======  ======================  =====================  ===========
 
-A full load takes 941 shift cycles, 9.41 us at 100 MHz. The three divider
+A full load takes 943 shift cycles, 9.43 us at 100 MHz. The three divider
 flip-flops stay out of the chains, because a scan mux would sit in the
 divided clock path. The dividers are covered by the phase simulation and
 the bypass.
@@ -273,16 +274,17 @@ and 2.5 mW for each of the 3 fakeram_256x64, 34.5 mW in all. The design
 specification (section 10) estimates about 42 mW for the whole block, about
 60 mA. Sign-off's power and IR checks cannot run, because they simulate
 the final netlist without delays and the workload then fails at start-up.
-The project's own estimates take their place. On run r08 the workload
-draws 43.0 mW at TT (8.5 mW of logic with its own activity, 34.5 mW of
+The project's own estimates take their place. On run r10 the workload
+draws 43.4 mW at TT (8.9 mW of logic with its own activity, 34.5 mW of
 SRAM estimates), and the static drop from the 8 M9 pins of each rail is
-5.04 mV (0.72%) on VDD and 4.93 mV (0.70%) on VSS.
+4.83 mV (0.69%) on VDD and 4.52 mV (0.65%) on VSS.
 
 8. SRAMs
 ========
 
 The block holds 21 SRAMs of the kit's example macros in three columns.
-They are listed below with the x position of each column in runs r07 and r08, where
+They are listed below with the x position of each column in runs r07 to r10
+(the floorplan stages have not changed since run r07), where
 each column stands on the south core edge with 2.16 um between stacked
 macros (abutted in run r06).
 
@@ -351,7 +353,8 @@ Target                                    Writes
 
 The crossing report and the phase simulation result are kept in ``doc``
 beside these notes, each written by its generator and naming its run, both
-from run r08.
+from run r10. The hand-off's small views of run r10 (LEF, Liberty, SDC and
+the manifest) are committed in ``handoff``.
 
 11. Open items
 ==============
@@ -359,20 +362,22 @@ from run r08.
 The items below stand open for integration. Every miss of the sign-off
 checks stands in the project's pending list with its figure.
 
-* No release run exists yet. Every figure in these notes will be replaced
-  by the release run's.
-* Run r08 meets setup and hold in both modes at SS, TT and FF, data slew,
-  skew and the 50 ps crossing target at SS and FF. It misses the clk_core
-  insertion limit at SS (375.3 ps against 350 ps) and the clock slew limit
-  on one pin (61.53 ps against 60 ps at TT).
+* Release 1.0 (run r10) is not signed off. Sign-off ends SIGNOFF OPEN:
+  the clock slew limit is missed on 10 pins of one clk_core leaf (66.44 ps
+  against 60 ps at TT), and gatesim, power and IR drop cannot run (see
+  section 7.2).
+* The clk_core insertion at SS is 403.9 ps against the specification's
+  350 ps (section 3.2). The chip must balance against the figures of
+  section 3.2, or the Liberty models' clock arcs, and not against the
+  limit.
+* Ten clk_core to clk_half register pairs inside the block reach +54.2 ps
+  of arrival difference at SS against the 50 ps target; their hold and
+  setup slack are met (crossing report beside these notes).
 * The result_data output buffers sit about 3.6 kOhm of wire from their
   pins, which adds about 30 ps per 10 fF of chip load to their
   clock-to-output. The Liberty model carries this since its tables are
   timed at each load.
-* No hand-off set has been built from a release run yet, and how the
-  Liberty model expresses the ports on clk_half and clk_quarter is to be
-  checked on it.
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run
-  r08 (the divider phase simulation result beside these notes).
+  r10 (the divider phase simulation result beside these notes).

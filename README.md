@@ -11,68 +11,59 @@ clocks (clk_core, clk_half, clk_quarter, clk_ring).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run r08 (commit 0de0fbb): signal
+The picture is the routed design of run r10 (commit a61ca4e): signal
 wires on M2 (light blue) to M7 (violet), the M6 supply straps in red, and
 the three SRAM columns in grey, their macros 2.16 um apart, with the
 ingress strip at the west edge and the logic of the detector and
 correlator between the columns.
 
-**Status: not signed off.** Run r08 rebuilt the design from placement to
-GDS with a bounded scan enable tree, larger clock clusters, fast SRAM clock
-buffers, shift hold at SS and FF and the hold ECO in the chain, and ran
-`signoff run` in both modes at SS, TT and FF. With the pending list brought
-up to date it ends SIGNOFF OPEN: setup and hold in both modes, data slew,
-routing, LVS and DRC pass, and one clock pin over its slew limit (61.53 ps
-against 60 ps at TT) stays open with gatesim, power, IR drop and one RTL
-comparison point (see Open). Of the own checks, only the clk_core insertion
-delay fails (375.3 ps against 350 ps at SS).
-
-**Run r09** (release attempt, record `runs/r09_release.rst`) built commit
-e57ff99 from an empty build folder with the changes for run r08's open
-items: a reset on the configuration response opcode (6e4f46e), clock
-leaves split where their sinks span more than 40 um and registers moved
-off branch nets (d26df05, e57ff99). It reached detailed routing with zero
-markers, setup +19.3 ps at SS, and then its hold ECO stopped twice on a pin
-without access point (DRT-1231), so no final database was signed off, no
-release was made and the hand-off views, crossing report and phase result
-stay those of run r08. On the routed database before the ECO, signoff's
-rtl check passes (every register proved, closing the last RTL comparison
-point), and the clock slew check fails on 35 pins of four full leaves
-(66.30 ps against 60 ps at TT). The ECO now reruns a stopped round in a
-new session (f71e6d3).
+**Status: not signed off. Release 1.0 is tagged (v1.0, commit a61ca4e)
+with open items.** Run r10 built commit a61ca4e from an empty build folder
+in a clean clone, from synthesis to GDS, and ran `make signoff`: the
+sign-off run inside it ends **SIGNOFF OPEN** (24 checks pass; gatesim,
+power and IR drop are `tool:` rows, and the clock slew check misses on 10
+pins of one clock leaf, 66.44 ps against 60 ps at TT). `signoff run
+signoff/pae.toml --release` on the same build ends **SIGNOFF FAIL** (25 checks pass; gatesim, power, ir and clocks, the open rows, fail),
+since the release bars allow nothing open. Setup and hold are met in both
+modes at SS, TT and FF, and routing, DRC, LVS, the RTL comparison and the
+crossing structure pass. Of the own checks, the clk_core insertion delay
+(403.9 ps against 350 ps at SS) and the crossing arrival target (10 pairs
+up to 54.2 ps against 50 ps at SS) fail. The run record is
+`runs/r10_release.rst`; the release notes are `doc/release-1.0.rst`.
 
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
-r08 figures come from `make signoff` (signoff 1.6d, extracted parasitics)
-at commit 0de0fbb and the project's own checks on the final database of
-run r08. Where a check was rerun on the same database, the record says so.
+r10 figures come from `make signoff THREADS=12` (signoff 1.6d, extracted
+parasitics) at commit a61ca4e, in a clean clone with an empty build folder,
+and the project's own checks on the final database of run r10.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r08, 0de0fbb |
-| Bench runs | all pass | 16 of 16 items | r08, 0de0fbb |
-| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r08, 0de0fbb |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (the same on the RTL of 6e4f46e) | r08, 0de0fbb; 6e4f46e |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,869 logic cells, 87,825 placed (6,153 of them hold buffers, 11 ECO delay cells) | r08, 0de0fbb |
-| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r08, 0de0fbb |
-| Setup, func, SS / TT / FF | no negative slack | +13.2 / +303.0 / +377.3 ps; +19.3 ps at SS before the ECO | r08, 0de0fbb; r09, e57ff99 |
-| Setup, shift, SS | no negative slack | +923.6 ps | r08, 0de0fbb |
-| Hold, func, SS / TT / FF | no negative slack | +17.6 / +13.8 / +4.3 ps | r08, 0de0fbb |
-| Hold, shift, SS / TT / FF | no negative slack | +12.5 / +13.8 / +4.3 ps | r08, 0de0fbb |
-| Clock slew at the registers (TT) | 60 ps | 61.53 ps on 1 of 10,388 pins (open); 66.30 ps on 35 of 10,391 pins before the ECO (open) | r08, 0de0fbb; r09, e57ff99 |
-| RTL comparison (signoff rtl) | every register proved | 7 of 7 items, every register proved, on the routed database before the ECO | r09, e57ff99 |
-| Data slew | 320 ps | 307.7 ps worst at SS, 0 pins over | r08, 0de0fbb |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 25.9 ps at SS on clk_core (passes at 50 ps) | r08, 0de0fbb |
-| Routing markers, shorts, opens | none | 0, 0, 0 | r08, 0de0fbb |
-| DRC (flow deck, windows) | no marker outside the stock rules | 0 | r08, 0de0fbb |
-| LVS (metal trace) | clean | clean | r08, 0de0fbb |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 375.3 / 384.1 / 382.7 ps (clk_core open); FF 262.3 / 256.9 / 237.8 ps | r08, 0de0fbb |
-| Skew per clock (own check) | 80 ps | func SS 42.7 / 53.6 / 21.2 ps; shift SS 62.0 ps over the merged trees; FF passes | r08, 0de0fbb |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 39.9 ps, FF 33.2 ps worst, no pair over | r08, 0de0fbb |
-| SLVT share (own check) | 28% of cells | 9.00% of logic cells | r08, 0de0fbb |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.0 mW: logic 8.5 mW, SRAM estimates 34.5 mW; 100% of 309,038 pins active | r08, 0de0fbb |
-| Static IR drop (own stand-in) | 3% per rail | VDD 5.04 mV (0.72%), VSS 4.93 mV (0.70%) at TT, fed at the M9 pins | r08, 0de0fbb |
+| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r10, a61ca4e |
+| Bench runs | all pass | 16 of 16 items | r10, a61ca4e |
+| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r10, a61ca4e |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r10, a61ca4e |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,815 logic cells, 88,132 placed (6,445 of them hold buffers, 22 ECO delay cells) | r10, a61ca4e |
+| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r10, a61ca4e |
+| Setup, func, SS / TT / FF | no negative slack | +19.7 / +301.9 / +367.7 ps | r10, a61ca4e |
+| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.6 / +965.0 ps | r10, a61ca4e |
+| Hold, func, SS / TT / FF | no negative slack | +24.3 / +14.2 / +4.5 ps | r10, a61ca4e |
+| Hold, shift, SS / TT / FF | no negative slack | +6.5 / +3.1 / +4.5 ps | r10, a61ca4e |
+| Clock slew at the registers (TT) | 60 ps | 66.44 ps on 10 of 10,391 pins, all on one leaf (open) | r10, a61ca4e |
+| RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, 5 compare points rest on 64 random runs of 20,000 cycles | r10, a61ca4e |
+| Data slew | 320 ps | 277.7 ps worst at SS, 0 pins over | r10, a61ca4e |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 38.6 ps at SS on clk_core (passes at 50 ps) | r10, a61ca4e |
+| Routing markers, shorts, opens | none | 0, 0, 0 | r10, a61ca4e |
+| DRC (flow deck, windows) | no marker outside the stock rules | 0 | r10, a61ca4e |
+| LVS (metal trace) | clean | clean | r10, a61ca4e |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 403.9 / 401.5 / 411.2 ps (clk_core open); FF 282.6 / 276.4 / 257.7 ps | r10, a61ca4e |
+| Skew per clock (own check) | 80 ps | func SS 66.7 / 55.4 / 25.1 ps; shift SS 74.9 ps over the merged trees; FF passes | r10, a61ca4e |
+| Crossing arrivals (own check) | 50 ps at SS and FF | SS 54.2 ps on 10 of 1,545 clk_core to clk_half pairs (open), FF 43.6 ps | r10, a61ca4e |
+| SLVT share (own check) | 28% of cells | 6.97% of logic cells | r10, a61ca4e |
+| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | r10, a61ca4e |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.4 mW: logic 8.9 mW, SRAM estimates 34.5 mW; 100% of 309,195 pins active | r10, a61ca4e |
+| Static IR drop (own stand-in) | 3% per rail | VDD 4.83 mV (0.69%), VSS 4.52 mV (0.65%) at TT, fed at the M9 pins | r10, a61ca4e |
 
 ## Test command
 
@@ -84,9 +75,9 @@ synthesis through global placement and scan stitching with its failure checks
 (unconstrained endpoint, unmatched constraint, illegal macro, unconnected
 supply), the floorplan check and its failing demonstration, and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
-installs what it uses and calls it. A run from a clean clone with an empty
-HOME passed in 28.6 minutes (1,716 s) at commit 902451d on this 15-core
-machine, while the hand-off views of run r08 were written beside it.
+installs what it uses and calls it. A run from a clean clone of commit
+a61ca4e with an empty HOME passed in 24 minutes on this 15-core machine,
+at the lowest priority beside the synthesis and placement of run r10.
 
 ## Sign-off
 
@@ -109,13 +100,15 @@ ir-drop`). Each own check has a `-fails` target that shows it rejecting a
 broken input. The hold ECO (`mk/eco.mk`) times the routed database on
 sign-off's extraction in both modes at SS and FF, places delay cells on
 what misses and routes again, and copies the database when nothing misses.
-In run r08 the stages from placement on took 8,785 s: detailed routing
-4,222 s on 10 threads (32.7 GB) and the ECO's one round 3,268 s on 8
-threads (33.2 GB), because the router sweeps the whole die even for 120
-nets. The sign-off run took 29 minutes beside the first own checks, with
-about an hour more for the late own checks. A run from an empty build
-folder adds synthesis, floorplan and global placement (about 1,800 s in
-run r07).
+
+Run r10 (12 threads, from an empty build folder) took 6,740 s from start to
+the final database: synthesis 295 s, global placement 893 s, detailed
+routing 2,774 s (33.2 GB) and the ECO's one round 1,638 s (34.7 GB),
+because the router sweeps the whole die even for 172 nets. The sign-off
+run inside `make signoff` took 17 minutes beside the first own checks,
+and `make signoff` as a whole 56 minutes after the final database, own checks included. Run one `make` at a time in a build
+folder: the content stamps are rewritten by every make, and two side by
+side raced on them in run r10 (run record, section 1).
 
 The deliverables of the requirements are written from the final database:
 `make crossing-doc CROSSING_RUN=NAME` (every crossing path with its slack
@@ -124,6 +117,23 @@ phase-doc` (the divider phase at every reset release, on the RTL and the
 final netlist, `doc/phase_simulation.rst`) and `make handoff` (GDS, LEF,
 Liberty at SS, TT and FF, netlists, SPEF, SDC, DEF and a manifest, with
 `handoff-check-lef` and `handoff-check-liberty`).
+
+## Release 1.0
+
+Tag v1.0 is commit a61ca4e, the commit of run r10. Its verdicts are:
+
+| Command | Verdict | Time |
+|---|---|---|
+| `make signoff THREADS=12 ECO_THREADS=12` (signoff run inside it; own checks) | SIGNOFF OPEN; own checks 7 of 9 pass (clock-check and crossing-report fail) | 6,740 s to the final database, then 3,348 s for sign-off and own checks |
+| `signoff run signoff/pae.toml --release -j 8` | SIGNOFF FAIL: 25 pass; gatesim, power, ir and clocks fail (the rows of signoff/pending; the release bars allow none) | 1,535 s, beside the late own checks and the hand-off |
+| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks); Liberty check pass on 2,454 arcs at SS, TT and FF | 545 s, 1 s and 804 s |
+
+The release holds the RTL, bench, constraints, flow and sign-off
+configuration of a61ca4e and, committed after it from run r10, the
+crossing report (`doc/crossing_report.rst`, `doc/crossings.tsv`), the
+phase simulation result (`doc/phase_simulation.rst`), the hand-off's
+small views (`handoff/`), the layout picture and the run record. What it
+contains and what it does not is in `doc/release-1.0.rst`.
 
 ## RTL freeze
 
@@ -156,68 +166,64 @@ in runs r07 and r08).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages, the own checks and pictures |
 | `signoff/` | locked limits, sign-off configuration, open items |
-| `handoff/` | the hand-off views' README (LEF, Liberty and SDC are committed from a signed-off run) |
+| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of the release run r10 (generated) |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
 
 ## Closed
 
 - Specification, interface specification, review table (with one review
-  of the redesigned clock generation) and integration notes.
+  of the redesigned clock generation), integration notes and release notes.
 - Bit-exact reference model with generated cases; all bench runs bit-exact.
 - RTL of every unit at full size, LANES = 4; RTL freeze at 7916898 with
-  one clock-generation change (741591b).
-- Flow from synthesis to GDS, run end to end as run r07 and from placement
-  on as run r08: frozen outline, 2.16 um between stacked SRAMs (held by the
+  two changes (741591b, 6e4f46e).
+- Flow from synthesis to GDS, run end to end from an empty build folder as
+  run r10: frozen outline, 2.16 um between stacked SRAMs (held by the
   floorplan check), port buffers at every port, non-scan dividers behind a
   generation buffer, 16 stitched chains, a bounded scan enable tree, trees
-  with clusters of 45 within 30 um and BUFx16f SRAM clock buffers, shift
-  hold at SS and FF, global routing with no overflow, detailed routing to
-  zero markers, and the hold ECO on the routed database in the chain.
-- In run r08 (signoff at 0de0fbb): setup and hold met in both modes at SS,
-  TT and FF; data slew within 320 ps; routing with no marker, short or
-  open; LVS clean; DRC clean; tree, port buffers, port skew, equivalence,
+  with clusters of 45 and BUFx24 leaf drivers, shift hold at SS and FF,
+  global routing with no overflow, detailed routing to zero markers, and
+  the hold ECO on the routed database (one round, 0 markers).
+- In run r10: setup and hold met in both modes at SS, TT and FF; data
+  slew within 320 ps; routing with no marker, short or open; LVS clean;
+  DRC clean; tree, port buffers, port skew, equivalence, RTL comparison,
   crossings, constraints, exceptions, placement, grid, macros, size and
   goals pass; bench, coverage and mutants pass.
-- RTL comparison: every register proved in run r09 (82 unproved in run
-  r06, 1 in runs r07 and r08), with flip-flop names kept through
-  synthesis and the response opcode reset (6e4f46e).
-- Own checks on the final database of run r08: scan shift through all 16
+- Own checks on the final database of run r10: scan shift through all 16
   chains (0 errors), 48 of 48 netlist runs, four-state start-up, phase at
   16 release offsets and three single-domain resets on the RTL and the
-  netlist, SLVT share 9.00%, crossing arrivals within 50 ps at SS and FF,
-  skew within 80 ps in both modes, divided-clock insertion within 420 ps.
-- Hold buffers down from 8,070 (r07) to 6,153 (r08).
-- Power and IR stand-ins, each with a failing demonstration, and the
-  crossing report, phase result and hand-off views as make targets. The
-  hand-off Liberty check passes at SS, TT and FF on the r07 views since
-  the model's clock-to-output tables are timed at each load (542e0a5).
+  netlist, SLVT share 6.97%, skew within 80 ps in both modes,
+  divided-clock insertion within 420 ps, crossing arrivals within 50 ps at
+  FF.
+- The crossing report, the phase simulation result and the hand-off's
+  small views of run r10, committed as generated files.
 
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off run of r08 ends SIGNOFF OPEN (a rerun of `signoff run` on
-the same database after the list was updated; the run inside `make
-signoff` ended FAIL only on the rows of slack and electrical, whose misses
-were gone).
+the sign-off run of r10 ends SIGNOFF OPEN.
 
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, retried on the r08 netlists, and
+  shared edge. Every gatesim run fails, retried on the r10 netlists, and
   power and IR cannot run the workload. `make netlist-sim` stands in for
   gatesim (48 of 48), `make power-estimate` and `make ir-drop` for the
   other two.
-- Clock slew: run r08 had one pin over 60 ps at TT (61.53 ps) on a loose
-  leaf, which the leaf split removed. On the routed database of run r09,
-  35 pins of four full leaves of 45 sinks (BUFx12 in SLVT) read up to
-  66.30 ps, 1.27 to over 1.45 times the tree stage's SS estimate, so the
-  stage's 55 ps guard on estimates does not bound routed slew. Not yet
-  tried: a stronger driver or fewer sinks on every full leaf.
-- Clock insertion (own check): clk_core reaches 375.3 ps at SS (limit
-  350 ps) after three tree designs (r06 398.4, r07 419.6, r08 375.3 ps).
-  Its leaves must arrive with the divided clocks', whose roots sit about
-  130 ps after the pin and which meet their own 420 ps (384.1 and
-  382.7 ps), so the clk_core tree is padded to them. FF passes.
+- Clock slew: 10 pins of one leaf, clknet_leaf_8_clk_core_regs (the clock
+  control's and core reset synchronizer's registers), read up to 66.44 ps
+  at TT (limit 60) after its driver became a BUFx24. Three tree designs
+  have missed (r08 61.53 ps on 1 pin, r09 66.30 ps on 35 pins, r10 66.44
+  ps on 10 pins); the tree stage's estimate does not bound the routed slew
+  of this leaf.
+- Clock insertion (own check): clk_core reaches 403.9 ps at SS (limit
+  350 ps) after four tree designs (r06 398.4, r07 419.6, r08 375.3, r10
+  403.9 ps). Its leaves must arrive with the divided clocks', whose roots
+  sit about 120 ps after the pin and which meet their own 420 ps (401.5
+  and 411.2 ps), so the clk_core tree is padded to them. FF passes.
+- Crossing arrivals (own check): 10 clk_core to clk_half pairs, from
+  capture SRAM banks 1 and 2 to the correlator's beat registers on one
+  clk_half leaf, reach +54.2 ps at SS (target 50); FF passes (43.6 ps).
+  Run r08 had no pair over. Not yet tried.
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
@@ -226,21 +232,6 @@ were gone).
   pins (found while correcting the hand-off model), which costs about
   30 ps per 10 fF of chip load. Not changed.
 - The ECO's detailed routing sweeps the whole die even for a few nets
-  (54 minutes and 33.2 GB for 120 nets in run r08). In run r08 its second
-  analysis stopped on a script fault (fixed in 0de0fbb) and the stage was
-  completed by hand with the same commands (run record r08).
-- Hand-off views: `make handoff` wrote every view from the r08 database,
-  and both checks pass on them (LEF; Liberty on 2,454 arcs at SS, TT and
-  FF). None is committed, because the block is not signed off.
-- Release 1.0 is not made. The release attempt r09 stopped in the hold
-  ECO: the router stopped after 39 minutes with DRT-1231 on
-  u_correlator.high_beat[380]/SI, a flop far from every new delay cell,
-  and a retry in the same session routed the whole die again and ended
-  with 512 markers. The rerun of a stopped round in a new session
-  (f71e6d3) was tried once on the r09 routed database with the stuck pin
-  listed: 0 markers in 3,081 s, and hold at least +2.8 ps in both modes at
-  SS and FF (run record r09, section 6). No build of f71e6d3 from an empty
-  folder has run. No tag, no committed hand-off views.
-- Run r09's tree stage padded clk_core by two balance stages (395.7 ps
-  estimated mean, against 388.2 ps in run r08), so its clk_core insertion
-  is likely above run r08's 375.3 ps; not measured.
+  (1,638 s and 34.7 GB for 172 nets in run r10).
+- Two makes side by side in one build folder race on the content stamps
+  (run r10); the Makefile does not guard against it.

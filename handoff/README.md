@@ -161,37 +161,35 @@ The error therefore grows with the pin wire. At SS on r06 it is 0.3 ps for
 derate that the chip puts on every arc, and it rejects long unbuffered
 pin wires.
 
-## 6. Results on run r06
+## 6. Results on run r10
 
-The views and checks were run on the final database of run r06 and its
-sign-off SPEF, with outputs in a scratch folder. Those views are not
-committed. The abstract passed its check with 761 pins, 775 pin shapes and
-861 kept tracks. The timing results are listed below.
+The committed LEF, Liberty, SDC and manifest are those of the release run
+r10 (commit a61ca4e), written by `make handoff` from its final database
+and sign-off's extraction. The block is not signed off (see the README's
+open items), so the models carry the timing of a design with open items.
+Both checks passed on them.
+
+The abstract passed its check with 761 pins (east M4 145, north M5 195,
+south M5 34, west M4 385), 775 pin shapes and 861 kept tracks. The timing
+check passed on 2,454 arcs at each corner. The largest differences between
+model and flat netlist are listed below (ps).
 
 | Check | SS | TT | FF |
 |---|---|---|---|
-| Setup and hold, 2,032 input arcs, worst difference | -1.69 ps | -1.10 ps | -0.88 ps |
-| Clock-to-output, 422 output arcs, worst difference | -25.35 ps | -28.20 ps | -29.99 ps |
-| Arcs over the limit | 20 | 20 | 24 |
-| Verdict | fail | fail | fail |
+| Setup and hold, input arcs, largest difference | 0.01 | 0.01 | 0.01 |
+| Clock-to-output, worst difference | -0.37 (`result_data[8]`) | -0.12 (`result_data[7]`) | -0.12 (`result_data[10]`) |
+| Earliest clock-to-output before the latest | 25.23 | 18.44 | 14.31 |
+| Arcs over the limit | 0 | 0 | 0 |
 
-Every miss is a `result_data` output, where the model is early by up to
-30 ps. The r06 flow had no port-buffering step. The worst,
-`result_data[8]`, is driven by a BUFx2 placed away from its pin
-(`place3023`) through 21.8 fF of wire, with 106.8 ps of wire delay and a
-351 ps slew at the pin at SS, and the chip's load lengthens that wire's
-delay beyond what the model can express. The next run adds port buffers,
-and the check is to be run again on it. Both `-fails` targets rejected
-their broken inputs.
+The run times on this machine, beside the release sign-off run, were 545 s
+for `make handoff` (each model 165 to 188 s, one thread, 1.36 GB), 1 s for
+`make handoff-check-lef` and 804 s for `make handoff-check-liberty` (1.03
+GB).
 
-The run times on this machine are listed below, with two jobs (`-j2`) and
-one thread for each session.
-
-| Target | Time | Peak memory of a session |
-|---|---|---|
-| `make handoff` | 3 min 57 s (each model 113 to 118 s) | 1.33 GB |
-| `make handoff-check-lef handoff-check-liberty` | 14 min 48 s (each flat corner about 6 min) | 1.03 GB |
-| `make handoff-check-lef-fails handoff-check-liberty-fails` | 9 s, reusing the SS flat timing | 0.34 GB |
+On run r06, before the flow buffered its ports, 20 to 24 `result_data`
+arcs a corner missed the clock-to-output limit by up to 30 ps (its
+`result_data[8]` drove 21.8 fF of pin wire from a BUFx2); that is why the
+limit rejects long unbuffered pin wires.
 
 ## 7. Not covered
 
