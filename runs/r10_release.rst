@@ -172,10 +172,16 @@ items) against the specification's locked files beside the clone.
   clknet_leaf_8_clk_core_regs, a leaf of 45 sinks that carries the clock
   control's registers (sync_pulse, phase, time_base) and the core reset
   synchronizer. The same leaf read 64.15 ps in run r09 on a BUFx12; it
-  now has a BUFx24. Its input net, shared with leaf 9, is driven by a
-  long-wire repair buffer (wire7484, BUFx12f) in the clk_core register
-  trunk. The pins were read from the TT timing session's register table
-  (``timing/func/TT/sta.tsv``) and the leaf from the final netlist.
+  now has a BUFx24. The pins were read from the TT timing session's
+  register table (``timing/func/TT/sta.tsv``) and the leaf from the final
+  netlist. A scratch timing session on the final database with sign-off's
+  TT SPEF read the BUFx24's output slew at 22.4 ps (input 40.8 ps), and
+  66.4 ps at u_reset_sync.u_core_sync.u_stage1/CLK after 21.0 ps of wire
+  delay. The leaf's 45 sinks span 18 by 39 um (x 68 to 86, y 206 to 245
+  um), just under the split threshold of 40 um, with the driver at (76,
+  222) um and 16.6 fF of wire; the far sinks sit 23 um from it. The slew
+  therefore comes from the leaf's wire and not from its driver, which is
+  why the BUFx24 did not mend it.
 * rtl: 7 of 7 items. 211 of 211 outputs, 10,590 of 10,595 registers' next
   states, every clock, reset and macro input proved equal to the RTL; 5 of
   33,281 compare points (among them u_detector.u_cordic.x_term[18] and
@@ -249,8 +255,13 @@ traced the worst, u_capture.g_bank[2] to u_correlator.low_beat[137]:
 
 The report's difference of +54.2 ps pairs the capture's early arrival with
 the launch's, with the derates, rather than these two late figures. The
-leaf stage of 67.9 ps is the outlier of the capture path; the stage delays
-of other leaves were not read.
+leaf stage of 67.9 ps is the outlier of the capture path. The same TT
+session read 129.6 ps of slew at that leaf driver's input (leaf 3 of
+clk_half: 122.7 ps) against 22 to 27 ps at its output: the branch driver
+above it, clkbuf_2_0_0_clk_half_regs, is a BUFx12 that drives 17 buffers
+(9 BUFx24, 5 BUFx16f, 3 BUFx12). The upsizing of leaf drivers to BUFx24
+in a61ca4e left the branch drivers as they were, so the branch stage
+slowed.
 
 This path also shows where the clk_core insertion goes: about 160 ps of
 the clk_core register trunk are the tree builder's four delay buffers and
@@ -309,8 +320,8 @@ RTL comparison         82 registers    1 register      1 register      0        
 Insertion, SS (own)    398.4 ps        419.6 ps        375.3 ps        not measured    403.9 ps        balance pads clk_core by two
                                                                                                        stages to the divided clocks
                                                                                                        (open)
-Crossing arrival,      5 pairs,        48 pairs,       0 (39.9 ps)     not measured    10 pairs,       one clk_half leaf's BUFx24 stage
-SS (own)               58.8 ps         63.0 ps                                         54.2 ps         at 67.9 ps (open, not yet tried)
+Crossing arrival,      5 pairs,        48 pairs,       0 (39.9 ps)     not measured    10 pairs,       a BUFx12 branch driver feeds 17
+SS (own)               58.8 ps         63.0 ps                                         54.2 ps         buffers, 9 of them BUFx24 (open)
 Routing markers        21              0               0               0 before the    0               unchanged
                                                                        ECO
 gatesim, power, ir     tool            tool            tool            not run         tool            zero-delay race (tool:)
@@ -323,12 +334,14 @@ gatesim, power, ir     tool            tool            tool            not run  
   specification's copy placed beside the clone; CI's clean clone has no
   such copy, and there the check reads not applicable.
 * The clock slew miss is on the leaf whose estimate was the worst before
-  upsizing; the estimate after upsizing is not printed per leaf, and how
-  far the routed slew of this leaf lies above it was not read.
-* The clk_core insertion and the crossing arrival both follow from
-  padding clk_core to the divided clocks' latency. A shorter divided tree
-  (fewer stages below the bypass muxes, no trunk repair buffers) would let
-  both come down; not tried.
+  upsizing; the estimate after upsizing is not printed per leaf.
+* The clk_core insertion follows from padding clk_core to the divided
+  clocks' latency. A shorter divided tree (fewer stages below the bypass
+  muxes, no trunk repair buffers) would let it come down; not tried.
+* Three causes are found and not yet mended: the slew leaf's wire (a
+  lower split threshold, about 25 um), the overloaded clk_half branch
+  driver (branch drivers sized with their leaves) and the padding of
+  clk_core. Each needs a new tree stage and a full run.
 * The ECO's detailed routing sweeps the whole die even for 172 nets
   (1,638 s, 34.7 GB).
 * Two makes side by side in one checkout race on the content stamps

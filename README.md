@@ -213,8 +213,10 @@ the sign-off run of r10 ends SIGNOFF OPEN.
   control's and core reset synchronizer's registers), read up to 66.44 ps
   at TT (limit 60) after its driver became a BUFx24. Three tree designs
   have missed (r08 61.53 ps on 1 pin, r09 66.30 ps on 35 pins, r10 66.44
-  ps on 10 pins); the tree stage's estimate does not bound the routed slew
-  of this leaf.
+  ps on 10 pins). On r10 the BUFx24's own output slew is 22.4 ps at TT;
+  the far sinks see 66 ps after 21 ps of wire delay, since the leaf's
+  sinks span 18 by 39 um, just under the 40 um split threshold. Not yet
+  tried: a lower split threshold.
 - Clock insertion (own check): clk_core reaches 403.9 ps at SS (limit
   350 ps) after four tree designs (r06 398.4, r07 419.6, r08 375.3, r10
   403.9 ps). Its leaves must arrive with the divided clocks', whose roots
@@ -223,7 +225,10 @@ the sign-off run of r10 ends SIGNOFF OPEN.
 - Crossing arrivals (own check): 10 clk_core to clk_half pairs, from
   capture SRAM banks 1 and 2 to the correlator's beat registers on one
   clk_half leaf, reach +54.2 ps at SS (target 50); FF passes (43.6 ps).
-  Run r08 had no pair over. Not yet tried.
+  Run r08 had no pair over. That leaf's driver sees 129.6 ps of input
+  slew at TT, because its branch driver, a BUFx12, feeds 17 buffers (9 of
+  them BUFx24 since the leaf upsizing of a61ca4e). Not yet tried: branch
+  drivers sized with their leaves.
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
