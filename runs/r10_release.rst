@@ -259,9 +259,12 @@ leaf stage of 67.9 ps is the outlier of the capture path. The same TT
 session read 129.6 ps of slew at that leaf driver's input (leaf 3 of
 clk_half: 122.7 ps) against 22 to 27 ps at its output: the branch driver
 above it, clkbuf_2_0_0_clk_half_regs, is a BUFx12 that drives 17 buffers
-(9 BUFx24, 5 BUFx16f, 3 BUFx12). The upsizing of leaf drivers to BUFx24
-in a61ca4e left the branch drivers as they were, so the branch stage
-slowed.
+(9 BUFx24, 5 BUFx16f, 3 BUFx12). The 9 BUFx24 were BUFx12 until the
+tree stage upsized them (its report lists each), which raised the
+branch's pin load from about 28.3 to 39.5 fF (input capacitance 1.30 fF
+for BUFx12 and 2.54 fF for BUFx24 in the kit's TT SLVT Liberty), while
+the branch driver kept its size. The branch slew before the upsizing was
+not read.
 
 This path also shows where the clk_core insertion goes: about 160 ps of
 the clk_core register trunk are the tree builder's four delay buffers and

@@ -226,8 +226,8 @@ the sign-off run of r10 ends SIGNOFF OPEN.
   capture SRAM banks 1 and 2 to the correlator's beat registers on one
   clk_half leaf, reach +54.2 ps at SS (target 50); FF passes (43.6 ps).
   Run r08 had no pair over. That leaf's driver sees 129.6 ps of input
-  slew at TT, because its branch driver, a BUFx12, feeds 17 buffers (9 of
-  them BUFx24 since the leaf upsizing of a61ca4e). Not yet tried: branch
+  slew at TT; its branch driver, a BUFx12, feeds 17 buffers (9 of them
+  BUFx24 since the leaf upsizing of a61ca4e). Not yet tried: branch
   drivers sized with their leaves.
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
