@@ -411,11 +411,14 @@ dict for {iterm root} $sram_clocks {
 # of the lane 3 multiplier took 45 sinks over 8 by 74 um, and its pins saw
 # 68.2 ps of slew at SS on placement estimates (61.53 ps at TT on sign-off's
 # parasitics, limit 60), against 52.8 ps on the next worst leaf. A leaf
-# whose sinks span more than 40 um is split across its longer side: the
+# whose sinks span more than 25 um is split across its longer side: the
 # half away from its buffer moves to a buffer of the same size at that
 # half's centre, fed from the same parent net, so both halves keep the
-# leaf's depth for the balance below.
-set split_span [expr {40 * $dbu}]
+# leaf's depth for the balance below. The bound was 40 um until run r10,
+# whose one clock slew miss was a leaf of 45 sinks over 18 by 39 um: its
+# BUFx24 gave 22.4 ps at its output, and the far sinks, 23 um away, read
+# 66.4 ps at TT after 21.0 ps of wire delay (16.6 fF of leaf wire).
+set split_span [expr {25 * $dbu}]
 set leaf_split_count 0
 foreach net [$block getNets] {
   if {![string match clknet_leaf_* [$net getName]]} {
@@ -569,6 +572,62 @@ foreach net [$block getNets] {
   }
 }
 puts $slew_report [format "worst leaf slew at SS before upsizing: %.1f ps; %d drivers upsized" $worst_leaf $upsized]
+
+# A branch driver whose buffer loads see more than 40 ps of input slew at
+# SS on placement estimates becomes a BUFx24, in up to three passes from
+# the leaves' parents upwards. In run r10 the leaf upsizing left the branch
+# drivers as they were: one BUFx12 fed 17 buffers, 9 of them BUFx24 (about
+# 39.5 fF of pins, 28.3 before), its leaves' inputs read 129.6 ps of slew at
+# TT on sign-off's parasitics, and their leaf stage took 67.9 ps at SS,
+# which put 10 clk_core to clk_half register pairs over the 50 ps arrival
+# target. The buffers considered are those named clk* (the builder's
+# clkbuf and the divided clocks' root buffers clk_half_root and
+# clk_quarter_root), delaybuf* and wire* (long-wire buffers of repair); the
+# clk_core root (clock_root) and the SRAM clock buffers (clock_sram_*) keep
+# their sizes.
+estimate_parasitics -placement
+set branch_upsized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ni {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}} {
+      continue
+    }
+    set name [$inst getName]
+    if {![string match clk* $name] && ![string match delaybuf* $name] && ![string match wire* $name]} {
+      continue
+    }
+    set worst 0.0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "A"
+          && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set pin [get_pins [[$iterm getInst] getName]/A]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        incr buffers
+      }
+    }
+    if {$buffers == 0 || $worst <= 40.0} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+    incr branch_upsized
+    incr changed
+    puts $slew_report [format "branch %-53s %6.1f ps %3d buffers  %s -> BUFx24_ASAP7_75t_SL" \
+      [$net getName] $worst $buffers $master]
+  }
+  estimate_parasitics -placement
+  if {$changed == 0} {
+    break
+  }
+}
+puts $slew_report [format "branch drivers upsized: %d" $branch_upsized]
 estimate_parasitics -placement
 set worst_after 0.0
 foreach iterm [$block getITerms] {
