@@ -350,3 +350,36 @@ gatesim, power, ir     tool            tool            tool            not run  
 * Two makes side by side in one checkout race on the content stamps
   (section 1). The Makefile does not guard against it; the README says to
   run one make at a time in a build folder.
+
+10. Tree change after the release
+=================================
+
+Commit aa06d07, after the tag, changes the tree stage for the next run
+from the causes of section 6: leaves whose sinks span over 25 um are split
+(40 um before), and a branch driver whose buffer loads see more than 40
+ps of input slew at SS on estimates becomes a BUFx24. It was tried in a
+scratch clone on the placement of run r10 (``3_place.odb``), with the
+flow's tree, shift hold, hold and global-route scripts at 10 threads, to
+global route; nothing of it was routed in detail or signed off.
+
+==============================  =====================  =====================
+Figure (estimates)              r10 (a61ca4e)          Trial (aa06d07)
+==============================  =====================  =====================
+Leaves split                    8                      38 (the slew leaf of
+                                                       r10 among them)
+Leaf drivers upsized            206                    184
+Branch drivers upsized          0                      21 (input slew at
+                                                       their loads 43.0 to
+                                                       162.7 ps at SS)
+Worst register clock slew, SS   41.6 ps                41.3 ps
+Balanced means, core / half /   401.6 / 394.1 / 411.1  399.8 / 395.0 / 386.6
+quarter
+Setup WNS after the tree stage  -8.5 ps                0
+Hold buffers (four stages)      6,445                  6,608
+Global route                    0 overflow, WNS        0 overflow, WNS 0
+                                -0.9 ps
+==============================  =====================  =====================
+
+The trial does not lower the clk_core insertion (the balance still pads
+clk_core by two stages), and whether it mends the routed clock slew and
+the crossing arrivals is known only after a routed run.

@@ -65,6 +65,12 @@ and the project's own checks on the final database of run r10.
 | Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.4 mW: logic 8.9 mW, SRAM estimates 34.5 mW; 100% of 309,195 pins active | r10, a61ca4e |
 | Static IR drop (own stand-in) | 3% per rail | VDD 4.83 mV (0.69%), VSS 4.52 mV (0.65%) at TT, fed at the M9 pins | r10, a61ca4e |
 
+Since the tag, commit aa06d07 changes the tree stage for the next run
+(leaves split over 25 um, branch drivers upsized by their loads' slew),
+from the causes found in run r10. It was tried to global route on the r10
+placement (0 overflow, setup WNS 0; run record r10, section 10) and has not
+been routed or signed off; every figure above is from a61ca4e.
+
 ## Test command
 
     make -j3 ci THREADS=6
@@ -215,8 +221,8 @@ the sign-off run of r10 ends SIGNOFF OPEN.
   have missed (r08 61.53 ps on 1 pin, r09 66.30 ps on 35 pins, r10 66.44
   ps on 10 pins). On r10 the BUFx24's own output slew is 22.4 ps at TT;
   the far sinks see 66 ps after 21 ps of wire delay, since the leaf's
-  sinks span 18 by 39 um, just under the 40 um split threshold. Not yet
-  tried: a lower split threshold.
+  sinks span 18 by 39 um, just under the 40 um split threshold. A split
+  at 25 um (aa06d07) is tried to global route only.
 - Clock insertion (own check): clk_core reaches 403.9 ps at SS (limit
   350 ps) after four tree designs (r06 398.4, r07 419.6, r08 375.3, r10
   403.9 ps). Its leaves must arrive with the divided clocks', whose roots
@@ -227,8 +233,8 @@ the sign-off run of r10 ends SIGNOFF OPEN.
   clk_half leaf, reach +54.2 ps at SS (target 50); FF passes (43.6 ps).
   Run r08 had no pair over. That leaf's driver sees 129.6 ps of input
   slew at TT; its branch driver, a BUFx12, feeds 17 buffers (9 of them
-  BUFx24 since the leaf upsizing of a61ca4e). Not yet tried: branch
-  drivers sized with their leaves.
+  BUFx24 since the leaf upsizing of a61ca4e). Branch drivers sized
+  by their loads' slew (aa06d07) are tried to global route only.
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
