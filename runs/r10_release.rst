@@ -360,7 +360,8 @@ from the causes of section 6: leaves whose sinks span over 25 um are split
 ps of input slew at SS on estimates becomes a BUFx24. It was tried in a
 scratch clone on the placement of run r10 (``3_place.odb``), with the
 flow's tree, shift hold, hold and global-route scripts at 10 threads, to
-global route; nothing of it was routed in detail or signed off.
+global route, and then routed in detail (below); none of it was signed
+off.
 
 ==============================  =====================  =====================
 Figure (estimates)              r10 (a61ca4e)          Trial (aa06d07)
@@ -380,6 +381,33 @@ Global route                    0 overflow, WNS        0 overflow, WNS 0
                                 -0.9 ps
 ==============================  =====================  =====================
 
-The trial does not lower the clk_core insertion (the balance still pads
-clk_core by two stages), and whether it mends the routed clock slew and
-the crossing arrivals is known only after a routed run.
+The trial was then routed in detail (``flow/route.tcl``, 8 threads,
+3,423 s, 32.0 GB, violations by pass 18,840, 2,156, 1,413, 28, 1, 1 and 0)
+and read on its own extraction (``flow/eco_extract.tcl``, the extraction
+that the ECO shares with sign-off), before any hold ECO, in scratch
+sessions: the TT clock slew of every register clock pin (a script that
+reproduces sign-off's 66.44 ps on the final database of run r10), and the
+project's crossing and clock reports at SS in ``func``.
+
+==============================  ======================  ======================
+Figure (routed, before ECO)     r10 final database      Trial (aa06d07)
+==============================  ======================  ======================
+Clock slew at TT, pins over 60  10, worst 66.44 ps      0, worst 55.91 ps
+ps                                                      (u_reset_sync ...
+                                                        u_stage1/CLK)
+Insertion at SS, core / half /  403.9 / 401.5 / 411.2   395.6 / 399.5 / 387.0
+quarter (latest)
+Skew at SS, core / half /       66.7 / 55.4 / 25.1      64.9 / 52.1 / 31.4
+quarter
+Crossing pairs over 50 ps (SS)  10, worst +54.2 ps      97, worst +57.7 ps
+==============================  ======================  ======================
+
+The change mends the clock slew and lowers every insertion, but it puts
+97 pairs over the crossing target, all from capture SRAM banks 0 to 2
+(33, 39 and 25 pairs) into the correlator's beat registers on clk_half.
+The SRAM clock buffers (clock_sram_*) kept their sizes while the register
+branches of clk_core got faster, so the balance and the SRAM clock
+arrival no longer match the clk_half leaves; the arrivals of the SRAM
+clock pins were not read here. The next tree must bring the SRAM clock
+buffers along with the branches before aa06d07 can be released. No
+detailed-routed database of the trial is kept in the repository.

@@ -67,9 +67,13 @@ and the project's own checks on the final database of run r10.
 
 Since the tag, commit aa06d07 changes the tree stage for the next run
 (leaves split over 25 um, branch drivers upsized by their loads' slew),
-from the causes found in run r10. It was tried to global route on the r10
-placement (0 overflow, setup WNS 0; run record r10, section 10) and has not
-been routed or signed off; every figure above is from a61ca4e.
+from the causes found in run r10. Tried in scratch on the r10 placement
+to detailed routing (run record r10, section 10), it leaves no clock pin
+over 60 ps at TT (worst 55.91 ps) and lowers clk_core insertion to 395.6
+ps, but puts 97 capture-SRAM to correlator pairs over the 50 ps crossing
+target (worst +57.7 ps), so the SRAM clock buffers must follow the
+branches before it is released. It has not been signed off; every figure
+above is from a61ca4e.
 
 ## Test command
 
@@ -224,7 +228,8 @@ the sign-off run of r10 ends SIGNOFF OPEN.
   ps on 10 pins). On r10 the BUFx24's own output slew is 22.4 ps at TT;
   the far sinks see 66 ps after 21 ps of wire delay, since the leaf's
   sinks span 18 by 39 um, just under the 40 um split threshold. A split
-  at 25 um (aa06d07) is tried to global route only.
+  at 25 um with branch drivers upsized (aa06d07) read 55.91 ps worst in a
+  routed scratch trial, but worsens the crossing arrivals (below).
 - Clock insertion (own check): clk_core reaches 403.9 ps at SS (limit
   350 ps) after four tree designs (r06 398.4, r07 419.6, r08 375.3, r10
   403.9 ps). Its leaves must arrive with the divided clocks', whose roots
@@ -236,7 +241,8 @@ the sign-off run of r10 ends SIGNOFF OPEN.
   Run r08 had no pair over. That leaf's driver sees 129.6 ps of input
   slew at TT; its branch driver, a BUFx12, feeds 17 buffers (9 of them
   BUFx24 since the leaf upsizing of a61ca4e). Branch drivers sized
-  by their loads' slew (aa06d07) are tried to global route only.
+  by their loads' slew (aa06d07) made it worse in a routed scratch trial
+  (97 pairs, +57.7 ps), since the SRAM clock buffers kept their sizes.
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
