@@ -120,8 +120,11 @@ ROUTE_STAGES := 4_1_cts 4_2_shift_hold 4_3_shift_hold_fast 4_cts 5_1_global_rout
 SHIFT_SDC    ?= constraints/pae_shift.sdc
 export SHIFT_SDC
 
-$(FLOW_DIR)/cts.stamp $(FLOW_DIR)/hold.stamp $(FLOW_DIR)/global_route.stamp: FORCE
+$(FLOW_DIR)/hold.stamp $(FLOW_DIR)/global_route.stamp: FORCE
 	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/$(notdir $(@:.stamp=.tcl)) $(FLOW_SDC),)
+
+$(FLOW_DIR)/cts.stamp: FORCE
+	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/cts.tcl flow/sram_clocks.tcl $(FLOW_SDC),)
 
 $(FLOW_DIR)/shift_hold.stamp: FORCE
 	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/shift_hold.tcl $(SHIFT_SDC),)

@@ -810,6 +810,45 @@ for {set round 0} {$round < 8} {incr round} {
 close $balance
 puts [exec cat $::env(REPORT_DIR)/4_cts_balance.rpt]
 
+# SRAM clocks against their crossing partners. Each SRAM's clock buffer
+# hangs on the net above its nearest register leaf, so the SRAM arrives
+# with the registers of its own clock around it, not with the registers of
+# other clocks that read it. In run r10 and in the routed trial of the
+# branch upsizing, capture SRAM banks 0 to 2 were read by correlator beat
+# registers whose clk_half leaves arrived 44.5 to 48.8 ps after the banks
+# at SS on average (worst pair +57.7 ps, against 50); banks 3 to 5 read
+# +14.9 to +19.4. Placement estimates at this point of that trial gave
+# +42.8 to +49.1 and +2.4 to +9.4 for the same banks. Each SRAM whose
+# larger difference, to the mean of the registers of other clocks that its
+# read data reaches or to the mean of those that reach its inputs, exceeds
+# 20 ps gets delay stages ahead of its clock buffer, as many as bring that
+# larger difference lowest (one stage, about 29 ps, takes banks 0 to 2 to
+# about +20 ps on the read side and -20 ps on the write side).
+source [file dirname [info script]]/sram_clocks.tcl
+set sram_report [open $::env(REPORT_DIR)/4_cts_sram_clocks.rpt w]
+puts $sram_report "SRAM clock arrivals at SS on placement estimates (ps), before the SRAM delay stages"
+puts $sram_report [sram_clock_header]
+set sram_delays 0
+foreach row [sram_clock_rows] {
+  puts $sram_report [sram_clock_line $row]
+  set stages [sram_delay_stages $row $stage_delay 20.0]
+  if {$stages > 0} {
+    set buffer [$block findInst [lindex $row 0]]
+    set input  [$buffer findITerm A]
+    add_delay [$input getNet] [list $input] $stages
+    incr sram_delays $stages
+    puts $sram_report "  [lindex $row 0]: +$stages delay stages ([format %.1f $stage_delay] ps a stage)"
+  }
+}
+estimate_parasitics -placement
+puts $sram_report "\nAfter $sram_delays delay stages"
+puts $sram_report [sram_clock_header]
+foreach row [sram_clock_rows] {
+  puts $sram_report [sram_clock_line $row]
+}
+close $sram_report
+puts [exec cat $::env(REPORT_DIR)/4_cts_sram_clocks.rpt]
+
 
 # The reference pins of the port budgets follow the balanced trees.
 read_flow_sdc
