@@ -124,7 +124,7 @@ $(FLOW_DIR)/hold.stamp $(FLOW_DIR)/global_route.stamp: FORCE
 	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/$(notdir $(@:.stamp=.tcl)) $(FLOW_SDC),)
 
 $(FLOW_DIR)/cts.stamp: FORCE
-	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/cts.tcl flow/sram_clocks.tcl $(FLOW_SDC),)
+	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/cts.tcl flow/sram_clocks.tcl flow/clock_means.tcl $(FLOW_SDC),)
 
 $(FLOW_DIR)/shift_hold.stamp: FORCE
 	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/shift_hold.tcl $(SHIFT_SDC),)

@@ -2,8 +2,9 @@
 # cts.tcl -- clock trees, tree balance and post-tree repair
 # =============================================================================
 
-source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/../scripts/corners.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+source $flow_dir/../scripts/corners.tcl
 read_flow_sdc
 
 # The platform's clock wire estimate (51 ohm/um) is an M3 figure, while the
@@ -685,11 +686,11 @@ proc branch_arrival {head} {
 }
 
 # Delay stages between a net and some of its loads
-proc add_delay {net loads stages} {
+proc add_delay {net loads stages {master BUFx4_ASAP7_75t_L}} {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set box [[[lindex $loads 0] getInst] getBBox]
     set name clock_delay_[incr ::delay_count]
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     set delayed [odb::dbNet_create $::block ${name}_net]
     $delayed setSigType CLOCK
     foreach iterm $loads {
@@ -848,6 +849,85 @@ foreach row [sram_clock_rows] {
 }
 close $sram_report
 puts [exec cat $::env(REPORT_DIR)/4_cts_sram_clocks.rpt]
+
+# Divided roots against clk_core at SS and FF. The balance above aligns the
+# means at SS alone. In run r11 clk_quarter sat +9.1 ps after clk_core at SS
+# and -19.0 ps before it at FF (routed means), and three clk_core to
+# clk_quarter pairs read -51.0 ps at FF against the 50 ps crossing target:
+# the clk_quarter path (divider flop, mux, root buffer, five LVT stages, a
+# small tree) speeds up more from SS to FF than the clk_core tree. On
+# placement estimates at this point of the same tree the gap was -8.2 ps at
+# SS and -32.5 ps at FF. Each divided root therefore gets as many stages of
+# the tree's own buffer (BUFx16f_ASAP7_75t_SL, about 19 ps at SS and 14 ps
+# at FF in run r11) as bring the larger of its two gaps lowest, at most
+# three. The means come from sessions of one corner each (clock_means.tcl).
+# On the r11 tables, one such stage on clk_quarter (+19.4 / +13.6 ps) puts
+# the worst pair at about 42.6 ps at SS and 37.4 ps at FF, where a balance
+# stage of 29 to 34 ps would have put a pair over at SS.
+proc corner_means {database corner} {
+  set output [exec env INPUT_DB=$database FLOW_CORNERS=$corner \
+    openroad -no_init -exit -threads $::env(THREADS) $::flow_dir/clock_means.tcl 2>@1]
+  set means [dict create]
+  foreach line [split $output \n] {
+    if {[regexp {^MEAN (\S+) (\S+) (\d+)$} $line -> clock value count]} {
+      dict set means $clock $value
+    } elseif {[regexp {^STAGE (\S+) (\d+)$} $line -> value count]} {
+      dict set means stage $value
+    }
+  }
+  foreach key {clk_core clk_half clk_quarter stage} {
+    if {![dict exists $means $key]} {
+      error "cts: the $corner session of clock_means.tcl gave no $key figure:\n$output"
+    }
+  }
+  return $means
+}
+set corner_db [file rootname $::env(OUTPUT_DB)]_corners.odb
+set corner_report [open $::env(REPORT_DIR)/4_cts_corners.rpt w]
+puts $corner_report "Mean leaf arrivals on placement estimates, one session a corner (ps)"
+puts $corner_report [format "%-8s %-6s %9s %9s %9s %7s %12s %12s" step corner clk_core clk_half clk_quarter stage half-core quarter-core]
+set corner_stages [dict create]
+foreach step {before after} {
+  write_db $corner_db
+  set figures [dict create]
+  foreach corner {slow fast} {
+    set means [corner_means $corner_db $corner]
+    dict set figures $corner $means
+    set core [dict get $means clk_core]
+    puts $corner_report [format "%-8s %-6s %9.1f %9.1f %9.1f %7.1f %+12.1f %+12.1f" $step $corner \
+      $core [dict get $means clk_half] [dict get $means clk_quarter] [dict get $means stage] \
+      [expr {[dict get $means clk_half] - $core}] [expr {[dict get $means clk_quarter] - $core}]]
+  }
+  file delete $corner_db
+  if {$step eq "after"} {
+    break
+  }
+  foreach clock $divided_clocks {
+    set best 0
+    set best_worst ""
+    for {set stages 0} {$stages <= 3} {incr stages} {
+      set worst 0.0
+      foreach corner {slow fast} {
+        set means [dict get $figures $corner]
+        set gap [expr {[dict get $means $clock] - [dict get $means clk_core] + $stages * [dict get $means stage]}]
+        set worst [expr {max($worst, abs($gap))}]
+      }
+      if {$best_worst eq "" || $worst < $best_worst - 1e-3} {
+        set best $stages
+        set best_worst $worst
+      }
+    }
+    dict set corner_stages $clock $best
+    if {$best > 0} {
+      set net [dict get $root_nets $clock]
+      add_delay $net [tree_loads $net] $best BUFx16f_ASAP7_75t_SL
+    }
+    puts $corner_report [format "         %s root +%d BUFx16f_ASAP7_75t_SL (larger gap %.1f ps)" $clock $best $best_worst]
+  }
+  estimate_parasitics -placement
+}
+close $corner_report
+puts [exec cat $::env(REPORT_DIR)/4_cts_corners.rpt]
 
 
 # The reference pins of the port budgets follow the balanced trees.
