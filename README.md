@@ -11,69 +11,67 @@ clocks (clk_core, clk_half, clk_quarter, clk_ring).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run r10 (commit a61ca4e): signal
+The picture is the routed design of run r11 (commit e31dc67): signal
 wires on M2 (light blue) to M7 (violet), the M6 supply straps in red, and
 the three SRAM columns in grey, their macros 2.16 um apart, with the
 ingress strip at the west edge and the logic of the detector and
 correlator between the columns.
 
 **Status: not signed off. Release 1.0 is tagged (v1.0, commit a61ca4e)
-with open items.** Run r10 built commit a61ca4e from an empty build folder
-in a clean clone, from synthesis to GDS, and ran `make signoff`: the
-sign-off run inside it ends **SIGNOFF OPEN** (24 checks pass; gatesim,
-power and IR drop are `tool:` rows, and the clock slew check misses on 10
-pins of one clock leaf, 66.44 ps against 60 ps at TT). `signoff run
-signoff/pae.toml --release` on the same build ends **SIGNOFF FAIL** (25 checks pass; gatesim, power, ir and clocks, the open rows, fail),
+with open items; run r11 closes more of them.** Run r11 built commit
+e31dc67 from an empty build folder in a clean clone, from synthesis to GDS,
+and ran `make signoff`. Its sign-off, run again on the same build at commit
+8682f33 (which only dropped a pending row that had nothing left to hold),
+ends **SIGNOFF OPEN**: 25 checks pass, and only gatesim, power and IR drop
+fail, on their `tool:` rows. The clock slew limit is now met (52.7 ps
+worst against 60 ps at TT). `signoff run signoff/pae.toml --release` on the
+same build ends **SIGNOFF FAIL** (26 pass; gatesim, power and ir fail),
 since the release bars allow nothing open. Setup and hold are met in both
 modes at SS, TT and FF, and routing, DRC, LVS, the RTL comparison and the
 crossing structure pass. Of the own checks, the clk_core insertion delay
-(403.9 ps against 350 ps at SS) and the crossing arrival target (10 pairs
-up to 54.2 ps against 50 ps at SS) fail. The run record is
-`runs/r10_release.rst`; the release notes are `doc/release-1.0.rst`.
+(396.6 ps against 350 ps at SS) and the crossing arrival target at FF (3
+pairs at -51.0 ps against 50 ps; SS passes) fail. The run record is
+`runs/r11_closure.rst`; release 1.0 is described in `doc/release-1.0.rst`
+and its run in `runs/r10_release.rst`.
 
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
-r10 figures come from `make signoff THREADS=12` (signoff 1.6d, extracted
-parasitics) at commit a61ca4e, in a clean clone with an empty build folder,
-and the project's own checks on the final database of run r10.
+r11 figures come from `make signoff THREADS=12` (signoff 1.6d, extracted
+parasitics) at commit e31dc67, in a clean clone with an empty build folder,
+its sign-off run repeated on the same build at commit 8682f33, and the
+project's own checks on the final database of run r11.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r10, a61ca4e |
-| Bench runs | all pass | 16 of 16 items | r10, a61ca4e |
-| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r10, a61ca4e |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r10, a61ca4e |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,815 logic cells, 88,132 placed (6,445 of them hold buffers, 22 ECO delay cells) | r10, a61ca4e |
-| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r10, a61ca4e |
-| Setup, func, SS / TT / FF | no negative slack | +19.7 / +301.9 / +367.7 ps | r10, a61ca4e |
-| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.6 / +965.0 ps | r10, a61ca4e |
-| Hold, func, SS / TT / FF | no negative slack | +24.3 / +14.2 / +4.5 ps | r10, a61ca4e |
-| Hold, shift, SS / TT / FF | no negative slack | +6.5 / +3.1 / +4.5 ps | r10, a61ca4e |
-| Clock slew at the registers (TT) | 60 ps | 66.44 ps on 10 of 10,391 pins, all on one leaf (open) | r10, a61ca4e |
-| RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, 5 compare points rest on 64 random runs of 20,000 cycles | r10, a61ca4e |
-| Data slew | 320 ps | 277.7 ps worst at SS, 0 pins over | r10, a61ca4e |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 38.6 ps at SS on clk_core (passes at 50 ps) | r10, a61ca4e |
-| Routing markers, shorts, opens | none | 0, 0, 0 | r10, a61ca4e |
-| DRC (flow deck, windows) | no marker outside the stock rules | 0 | r10, a61ca4e |
-| LVS (metal trace) | clean | clean | r10, a61ca4e |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 403.9 / 401.5 / 411.2 ps (clk_core open); FF 282.6 / 276.4 / 257.7 ps | r10, a61ca4e |
-| Skew per clock (own check) | 80 ps | func SS 66.7 / 55.4 / 25.1 ps; shift SS 74.9 ps over the merged trees; FF passes | r10, a61ca4e |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 54.2 ps on 10 of 1,545 clk_core to clk_half pairs (open), FF 43.6 ps | r10, a61ca4e |
-| SLVT share (own check) | 28% of cells | 6.97% of logic cells | r10, a61ca4e |
-| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | r10, a61ca4e |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.4 mW: logic 8.9 mW, SRAM estimates 34.5 mW; 100% of 309,195 pins active | r10, a61ca4e |
-| Static IR drop (own stand-in) | 3% per rail | VDD 4.83 mV (0.69%), VSS 4.52 mV (0.65%) at TT, fed at the M9 pins | r10, a61ca4e |
+| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r11, e31dc67 |
+| Bench runs | all pass | 16 of 16 items | r11, e31dc67 |
+| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r11, e31dc67 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r11, e31dc67 |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,815 logic cells, 88,567 placed (6,838 of them hold buffers, 24 ECO delay cells) | r11, e31dc67 |
+| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r11, e31dc67 |
+| Setup, func, SS / TT / FF | no negative slack | +23.8 / +308.5 / +365.2 ps | r11, e31dc67 |
+| Setup, shift, SS / TT / FF | no negative slack | +929.4 / +952.7 / +964.2 ps | r11, e31dc67 |
+| Hold, func, SS / TT / FF | no negative slack | +29.3 / +15.0 / +4.9 ps | r11, e31dc67 |
+| Hold, shift, SS / TT / FF | no negative slack | +12.7 / +15.0 / +4.9 ps | r11, e31dc67 |
+| Clock slew at the registers (TT) | 60 ps | 52.695 ps worst, 0 of 10,391 pins over | r11, e31dc67 |
+| RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 5 of 33,281 compare points rest on random runs of 20,000 cycles | r11, e31dc67 |
+| Data slew | 320 ps | 313.4 ps worst at SS (a clock gate's enable), 0 pins over | r11, e31dc67 |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 33.1 ps at SS on clk_core (passes at 50 ps) | r11, e31dc67 |
+| Routing markers, shorts, opens | none | 0, 0, 0 | r11, e31dc67 |
+| DRC (flow deck, windows) | no marker outside the stock rules | 0 | r11, e31dc67 |
+| LVS (metal trace) | clean | clean | r11, e31dc67 |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.6 / 400.1 / 385.5 ps (clk_core open); FF 278.2 / 278.5 / 241.4 ps | r11, e31dc67 |
+| Skew per clock (own check) | 80 ps | func SS 60.9 / 54.3 / 28.5 ps; shift 67.7 ps at SS and 71.1 ps at FF over the merged trees | r11, e31dc67 |
+| Crossing arrivals (own check) | 50 ps at SS and FF | SS 37.5 ps worst, 0 pairs over; FF 51.0 ps on 3 of 52 clk_core to clk_quarter pairs (open) | r11, e31dc67 |
+| SLVT share (own check) | 28% of cells | 6.96% of logic cells | r11, e31dc67 |
+| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | r11, e31dc67 |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 310,065 pins active | r11, e31dc67 |
+| Static IR drop (own stand-in) | 3% per rail | VDD 4.79 mV (0.68%), VSS 4.40 mV (0.63%) at TT, fed at the M9 pins | r11, e31dc67 |
 
-Since the tag, commit aa06d07 changes the tree stage for the next run
-(leaves split over 25 um, branch drivers upsized by their loads' slew),
-from the causes found in run r10. Tried in scratch on the r10 placement
-to detailed routing (run record r10, section 10), it leaves no clock pin
-over 60 ps at TT (worst 55.91 ps) and lowers clk_core insertion to 395.6
-ps, but puts 97 capture-SRAM to correlator pairs over the 50 ps crossing
-target (worst +57.7 ps), so the SRAM clock buffers must follow the
-branches before it is released. It has not been signed off; every figure
-above is from a61ca4e.
+Release 1.0 (run r10, a61ca4e) had the clock slew miss on 10 pins (66.44
+ps) and 10 crossing pairs over at SS (+54.2 ps); its figures are in
+`runs/r10_release.rst` and `doc/release-1.0.rst`.
 
 ## Test command
 
@@ -113,14 +111,16 @@ broken input. The hold ECO (`mk/eco.mk`) times the routed database on
 sign-off's extraction in both modes at SS and FF, places delay cells on
 what misses and routes again, and copies the database when nothing misses.
 
-Run r10 (12 threads, from an empty build folder) took 6,740 s from start to
-the final database: synthesis 295 s, global placement 893 s, detailed
-routing 2,774 s (33.2 GB) and the ECO's one round 1,638 s (34.7 GB),
-because the router sweeps the whole die even for 172 nets. The sign-off
-run inside `make signoff` took 17 minutes beside the first own checks,
-and `make signoff` as a whole 56 minutes after the final database, own checks included. Run one `make` at a time in a build
-folder: the content stamps are rewritten by every make, and two side by
-side raced on them in run r10 (run record, section 1).
+Run r11 (12 threads, from an empty build folder) took 5,678 s from start to
+the final database: synthesis 246 s, global placement 751 s, detailed
+routing 2,339 s (33.8 GB) and the ECO's one round 1,325 s (34.7 GB),
+because the router sweeps the whole die even for a few nets. The sign-off
+run inside `make signoff` took 13.5 minutes beside the first own checks,
+and `make signoff` as a whole 37 minutes after the final database, own
+checks included; the repeated sign-off run took 21 minutes at `-j 6`
+beside the release run and the hand-off. Run one `make` at a time in a
+build folder: the content stamps are rewritten by every make, and two side
+by side raced on them in run r10 (run record r10, section 1).
 
 The deliverables of the requirements are written from the final database:
 `make crossing-doc CROSSING_RUN=NAME` (every crossing path with its slack
@@ -129,6 +129,21 @@ phase-doc` (the divider phase at every reset release, on the RTL and the
 final netlist, `doc/phase_simulation.rst`) and `make handoff` (GDS, LEF,
 Liberty at SS, TT and FF, netlists, SPEF, SDC, DEF and a manifest, with
 `handoff-check-lef` and `handoff-check-liberty`).
+
+## Run r11 after the release
+
+Run r11 (commit e31dc67, record `runs/r11_closure.rst`) is the closure run
+after release 1.0; no tag is set on it. Its verdicts are:
+
+| Command | Verdict | Time |
+|---|---|---|
+| `make signoff THREADS=12 ECO_THREADS=12` (signoff run inside it; own checks) | SIGNOFF FAIL on one item, the stale clock slew row of `signoff/pending` (nothing left under it); otherwise as below. Own checks 7 of 9 pass (clock-check and crossing-report fail) | 5,678 s to the final database, then 2,237 s for sign-off and own checks |
+| `signoff run signoff/pae.toml -j 6 --record` at 8682f33, same build | SIGNOFF OPEN: 25 pass; gatesim, power and ir open on their `tool:` rows | 1,265 s |
+| `signoff run signoff/pae.toml --release -j 6` | SIGNOFF FAIL: 26 pass; gatesim, power and ir fail (the release bars allow no open row) | 1,270 s, beside the repeated run and the hand-off |
+| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks); Liberty check pass on 2,454 arcs at SS, TT and FF | 397 s, 1 s and 594 s |
+
+The crossing report, phase simulation result, hand-off views, layout
+picture and `runs/signoff.csv` committed now are those of run r11.
 
 ## Release 1.0
 
@@ -141,8 +156,8 @@ Tag v1.0 is commit a61ca4e, the commit of run r10. Its verdicts are:
 | `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks); Liberty check pass on 2,454 arcs at SS, TT and FF | 545 s, 1 s and 804 s |
 
 The release holds the RTL, bench, constraints, flow and sign-off
-configuration of a61ca4e and, committed after it from run r10, the
-crossing report (`doc/crossing_report.rst`, `doc/crossings.tsv`), the
+configuration of a61ca4e and, committed after it from run r10 (and since
+replaced by those of run r11), the crossing report (`doc/crossing_report.rst`, `doc/crossings.tsv`), the
 phase simulation result (`doc/phase_simulation.rst`), the hand-off's
 small views (`handoff/`), the layout picture and the run record. What it
 contains and what it does not is in `doc/release-1.0.rst`.
@@ -189,60 +204,57 @@ in runs r07 and r08).
 - RTL of every unit at full size, LANES = 4; RTL freeze at 7916898 with
   two changes (741591b, 6e4f46e).
 - Flow from synthesis to GDS, run end to end from an empty build folder as
-  run r10: frozen outline, 2.16 um between stacked SRAMs (held by the
+  run r11: frozen outline, 2.16 um between stacked SRAMs (held by the
   floorplan check), port buffers at every port, non-scan dividers behind a
   generation buffer, 16 stitched chains, a bounded scan enable tree, trees
-  with clusters of 45 and BUFx24 leaf drivers, shift hold at SS and FF,
-  global routing with no overflow, detailed routing to zero markers, and
-  the hold ECO on the routed database (one round, 0 markers).
-- In run r10: setup and hold met in both modes at SS, TT and FF; data
-  slew within 320 ps; routing with no marker, short or open; LVS clean;
-  DRC clean; tree, port buffers, port skew, equivalence, RTL comparison,
-  crossings, constraints, exceptions, placement, grid, macros, size and
-  goals pass; bench, coverage and mutants pass.
-- Own checks on the final database of run r10: scan shift through all 16
+  with clusters of 45, leaves split over 25 um, BUFx24 leaf and branch
+  drivers, SRAM clock delay stages, shift hold at SS and FF, global
+  routing with no overflow, detailed routing to zero markers, and the hold
+  ECO on the routed database (one round, 0 markers).
+- In run r11: sign-off SIGNOFF OPEN with only the three `tool:` rows open;
+  setup and hold met in both modes at SS, TT and FF; clock slew within 60
+  ps at TT (52.7 ps); data slew within 320 ps; routing with no marker,
+  short or open; LVS clean; DRC clean; tree, port buffers, port skew,
+  equivalence, RTL comparison, crossings, constraints, exceptions,
+  placement, grid, macros, size and goals pass; bench, coverage and
+  mutants pass.
+- Own checks on the final database of run r11: scan shift through all 16
   chains (0 errors), 48 of 48 netlist runs, four-state start-up, phase at
   16 release offsets and three single-domain resets on the RTL and the
-  netlist, SLVT share 6.97%, skew within 80 ps in both modes,
+  netlist, SLVT share 6.96%, skew within 80 ps in both modes,
   divided-clock insertion within 420 ps, crossing arrivals within 50 ps at
-  FF.
+  SS in both modes and at FF in `shift`, power and IR drop stand-ins.
 - The crossing report, the phase simulation result and the hand-off's
-  small views of run r10, committed as generated files.
+  small views of run r11, committed as generated files; release 1.0 (run
+  r10) is tagged.
 
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off run of r10 ends SIGNOFF OPEN.
+the sign-off run of r11 ends SIGNOFF OPEN.
 
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, retried on the r10 netlists, and
+  shared edge. Every gatesim run fails, retried on the r11 netlists, and
   power and IR cannot run the workload. `make netlist-sim` stands in for
   gatesim (48 of 48), `make power-estimate` and `make ir-drop` for the
   other two.
-- Clock slew: 10 pins of one leaf, clknet_leaf_8_clk_core_regs (the clock
-  control's and core reset synchronizer's registers), read up to 66.44 ps
-  at TT (limit 60) after its driver became a BUFx24. Three tree designs
-  have missed (r08 61.53 ps on 1 pin, r09 66.30 ps on 35 pins, r10 66.44
-  ps on 10 pins). On r10 the BUFx24's own output slew is 22.4 ps at TT;
-  the far sinks see 66 ps after 21 ps of wire delay, since the leaf's
-  sinks span 18 by 39 um, just under the 40 um split threshold. A split
-  at 25 um with branch drivers upsized (aa06d07) read 55.91 ps worst in a
-  routed scratch trial, but worsens the crossing arrivals (below).
-- Clock insertion (own check): clk_core reaches 403.9 ps at SS (limit
-  350 ps) after four tree designs (r06 398.4, r07 419.6, r08 375.3, r10
-  403.9 ps). Its leaves must arrive with the divided clocks', whose roots
-  sit about 120 ps after the pin and which meet their own 420 ps (401.5
-  and 411.2 ps), so the clk_core tree is padded to them. FF passes.
-- Crossing arrivals (own check): 10 clk_core to clk_half pairs, from
-  capture SRAM banks 1 and 2 to the correlator's beat registers on one
-  clk_half leaf, reach +54.2 ps at SS (target 50); FF passes (43.6 ps).
-  Run r08 had no pair over. That leaf's driver sees 129.6 ps of input
-  slew at TT; its branch driver, a BUFx12, feeds 17 buffers (9 of them
-  BUFx24 since the leaf upsizing of a61ca4e). Branch drivers sized
-  by their loads' slew (aa06d07) made it worse in a routed scratch trial
-  (97 pairs, +57.7 ps), since the SRAM clock buffers kept their sizes.
+- Clock insertion (own check): clk_core reaches 396.6 ps at SS (limit
+  350 ps) after five tree designs (r06 398.4, r07 419.6, r08 375.3, r10
+  403.9, r11 396.6 ps; best r08). Its leaves must arrive with the divided
+  clocks', whose roots sit about 120 ps after the pin and which meet their
+  own 420 ps (400.1 and 385.5 ps), so the clk_core root is padded by two
+  stages to them. FF passes. A shorter divided tree has not been tried.
+- Crossing arrivals at FF (own check): 3 clk_core to clk_quarter pairs,
+  u_clock_control.time_base[6], [30] and [31] to u_grant_port.time_now,
+  read -51.0 ps at FF (target 50); SS passes (37.5 ps) and `shift`
+  passes. The balance aligned the trees at SS alone, and clk_quarter runs
+  28 ps earlier against clk_core at FF than at SS; the clock control's
+  leaf of clk_core is also late (it is fed through a branch at the die's
+  west edge). Commit 6cb12b2 balances the divided roots at SS and FF with
+  stages of the tree's own buffer (one on clk_quarter in its tree stage);
+  it is not part of run r11 (run record r11, section 7).
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
@@ -251,6 +263,6 @@ the sign-off run of r10 ends SIGNOFF OPEN.
   pins (found while correcting the hand-off model), which costs about
   30 ps per 10 fF of chip load. Not changed.
 - The ECO's detailed routing sweeps the whole die even for a few nets
-  (1,638 s and 34.7 GB for 172 nets in run r10).
+  (1,325 s and 34.7 GB for 9 endpoints in run r11).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
