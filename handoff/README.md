@@ -161,15 +161,15 @@ The error therefore grows with the pin wire. At SS on r06 it is 0.3 ps for
 derate that the chip puts on every arc, and it rejects long unbuffered
 pin wires.
 
-## 6. Results on run r11
+## 6. Results on run r12
 
-The committed LEF, Liberty, SDC and manifest are those of run r11 (commit
-e31dc67, built from an empty build folder), written by `make handoff` from
-its final database and sign-off's extraction. Release 1.0 (tag v1.0,
-commit a61ca4e) carried the views of run r10; the LEF and the SDC of r11
-are the same bytes, and the Liberty models differ in their timing. The
-block is not signed off (see the README's open items), so the models
-carry the timing of a design with open items. Both checks passed on them.
+The committed LEF, Liberty, SDC and manifest are those of run r12 (commit
+6cb12b2), written by `make handoff` from its final database and sign-off's
+extraction. Release 1.0 (tag v1.0, commit a61ca4e) carried the views of
+run r10; the LEF and the SDC of runs r11 and r12 are the same bytes as
+r10's, and the Liberty models differ in their timing. The block is not
+signed off (see the README's open items), so the models carry the timing
+of a design with open items. Both checks passed on them.
 
 The abstract passed its check with 761 pins (east M4 145, north M5 195,
 south M5 34, west M4 385), 775 pin shapes and 861 kept tracks. The timing
@@ -179,14 +179,14 @@ model and flat netlist are listed below (ps).
 | Check | SS | TT | FF |
 |---|---|---|---|
 | Setup and hold, input arcs, largest difference | 0.01 | 0.01 | 0.01 |
-| Clock-to-output, worst difference | -0.33 (`result_data[8]`) | -0.22 (`result_data[5]`) | -0.10 (`result_data[40]`) |
-| Earliest clock-to-output before the latest | 25.12 | 18.44 | 14.43 |
+| Clock-to-output, worst difference | -0.37 (`result_data[8]`) | -0.23 (`result_data[5]`) | -0.11 (`result_data[3]`) |
+| Earliest clock-to-output before the latest | 25.25 | 18.63 | 14.51 |
 | Arcs over the limit | 0 | 0 | 0 |
 
-The run times on this machine, beside the sign-off runs of run r11, were
-397 s for `make handoff` (each model 126 to 134 s, one thread, 1.37 GB),
-1 s for `make handoff-check-lef` and 594 s for `make handoff-check-liberty`
-(1.03 GB).
+The run times on this machine, beside the release sign-off run of run
+r12, were 347 s for `make handoff` (each model 110 to 116 s, one thread,
+1.36 GB), 1 s for `make handoff-check-lef` and 556 s for `make
+handoff-check-liberty` (1.03 GB).
 
 On run r06, before the flow buffered its ports, 20 to 24 `result_data`
 arcs a corner missed the clock-to-output limit by up to 30 ps (its
