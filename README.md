@@ -279,3 +279,10 @@ the sign-off runs of r11 and r12 end SIGNOFF OPEN.
   (1,047 s and 34.4 GB for 9 endpoints in run r12).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
+- `make scan-shift` with its default database (`SCAN_DB` =
+  `build/flow/3_place.odb`) stops in Verilator ('Assigning to
+  input/const variable: test_mode' in the netlist written from it, run
+  r12); `make signoff` passes `SCAN_DB=build/flow/final.odb`, where it
+  passes. The default was not examined further.
+- The tree stage's build time grew to 323 s with the two-corner step
+  (four sessions of one corner, run r12).
