@@ -221,7 +221,12 @@ check-floorplan-fails: $(FLOW_DIR)/3_1_global_place.odb
 # NETLIST can name the final netlist once the flow writes one.
 NETLIST         ?= $(FLOW_DIR)/1_synth.v
 NETLIST_SIM_DIR ?= build/netlist-sim
-SCAN_DB         ?= $(FLOW_DIR)/3_place.odb
+# The scan shift reads the final database by default. Before the final
+# stage the hand-placed port buffers of test_mode, scan_en and scan_in
+# leave each port's name on the net inside the buffer (flow/final.tcl
+# gives the names back), so a netlist written from an earlier database
+# drives its own input ports and Verilator rejects it (ASSIGNIN).
+SCAN_DB         ?= $(FLOW_DIR)/final.odb
 SCAN_REPORTS    ?= $(FLOW_DIR)/reports
 SCAN_SHIFT_DIR  ?= build/scan-shift
 SIM_JOBS        ?= 2

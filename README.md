@@ -248,6 +248,12 @@ in runs r07 and r08).
 - The crossing report, the phase simulation result and the hand-off's
   small views of run r12, committed as generated files; release 1.0 (run
   r10) is tagged.
+- `make scan-shift` reads `build/flow/final.odb` by default. Its old
+  default, `build/flow/3_place.odb`, gave a netlist that stops in
+  Verilator ('Assigning to input/const variable' on scan_en, scan_in and
+  test_mode, run r12): before the final stage the port buffers leave each
+  port's name on the net inside the buffer. `make scan-shift-fails` on run
+  r12's final database still rejects the swapped chain links.
 
 ## Open
 
@@ -281,10 +287,5 @@ the sign-off runs of r11 and r12 end SIGNOFF OPEN.
   (1,047 s and 34.4 GB for 9 endpoints in run r12).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
-- `make scan-shift` with its default database (`SCAN_DB` =
-  `build/flow/3_place.odb`) stops in Verilator ('Assigning to
-  input/const variable: test_mode' in the netlist written from it, run
-  r12); `make signoff` passes `SCAN_DB=build/flow/final.odb`, where it
-  passes. The default was not examined further.
 - The tree stage's build time grew to 323 s with the two-corner step
   (four sessions of one corner, run r12).
