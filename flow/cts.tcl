@@ -388,11 +388,13 @@ dict for {iterm root} $sram_clocks {
   if {![dict exists $leaf_nets $root]} {
     dict set leaf_nets $root [tree_leaves $root]
   }
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  # The SRAM pin's position has names of its own: pin_x is the clk_core
+  # pin's, where the root buffer goes below.
+  lassign [$iterm getAvgXY] found sram_x sram_y
   set best ""
   foreach net [dict get $leaf_nets $root] {
     set box [[[net_driver $net] getInst] getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sram_x) + abs(([$box yMin] + [$box yMax]) / 2 - $sram_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -403,7 +405,7 @@ dict for {iterm root} $sram_clocks {
   }
   set parent [[[[net_driver $best] getInst] findITerm A] getNet]
   $iterm connect [clock_buffer clock_sram_[incr sram_count] BUFx16f_ASAP7_75t_SL $parent \
-    [list [expr {int($pin_x)}] [expr {int($pin_y)}]]]
+    [list [expr {int($sram_x)}] [expr {int($sram_y)}]]]
   puts [format "cts: %-48s beside %-32s %6.1f um" [[$iterm getInst] getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
