@@ -20,13 +20,13 @@ M8 and M9 carry power only. Ports, registers and behaviour are given in the
 interface specification, and sizes, clocking and floorplan in the design
 specification.
 
-The block is not signed off: release 1.0 is tagged with the open items of
-section 11. The figures below come from run r12 (commit 6cb12b2, built on
-the placement of run r11, which was built from an empty build folder),
-whose views are in ``handoff``, unless another run is named; release 1.0
-carried those of run r10. Pin positions are those of run r06 where the
-table says so; the pin placement stage has not changed since, and the r12
-positions were not compared with them here.
+The block is not signed off: release 1.1 is tagged with the open items of
+section 11. The figures below come from run r13, the release run of 1.1
+(commit 9974488, built from an empty build folder), whose views are in
+``handoff``, unless another run is named; release 1.0 carried those of
+run r10. Pin positions are those of run r06 where the table says so; the
+pin placement stage has not changed since, and the r13 positions were not
+compared with them here.
 
 2. Pins
 =======
@@ -113,7 +113,7 @@ clocked by clk_core.
 
 The chip balances its own registers on these ports against the block's
 clock latency. The figures below were measured by the clock check on the
-final database of run r12 with sign-off's extracted parasitics, as late
+final database of run r13 with sign-off's extracted parasitics, as late
 arrivals with the 5% derate, from the clock pin to the register and SRAM
 clock pins (ps).
 
@@ -128,7 +128,7 @@ clk_ring     68.7          72.2          44.3          47.4
 
 In ``shift`` the three core-derived trees form one clock whose leaves
 spread from 328.9 to 396.9 ps at SS and from 217.4 to 278.8 ps at FF (run
-r12). The divided clocks meet the specification's 420 ps at SS, and
+r13). The divided clocks meet the specification's 420 ps at SS, and
 clk_core misses its 350 ps by 46.9 ps. The Liberty model of a signed-off
 run will carry the latency that the chip must use.
 
@@ -196,9 +196,9 @@ disagree after a shift.
 The design is full scan, with 16 chains that start at scan_in[i] and end at
 scan_out[i]. ``shift`` holds test_mode and scan_en high and runs clk_core
 and clk_ring at 100 MHz. Chains 0 to 14 shift on clk_core and chain 15 on
-clk_ring. scan_en also opens every clock gate. The chains of run r12 are
+clk_ring. scan_en also opens every clock gate. The chains of run r13 are
 listed below, as its scan shift check read them from the final database
-(the same lengths as in runs r10 and r11).
+(the same lengths as in runs r10 to r12).
 
 =======  ======================  =====================  ===========
 Chains   Logic (clock in func)   Flip-flops per chain   Flip-flops
@@ -276,7 +276,7 @@ and 2.5 mW for each of the 3 fakeram_256x64, 34.5 mW in all. The design
 specification (section 10) estimates about 42 mW for the whole block, about
 60 mA. Sign-off's power and IR checks cannot run, because they simulate
 the final netlist without delays and the workload then fails at start-up.
-The project's own estimates take their place. On run r12 the workload
+The project's own estimates take their place. On run r13 the workload
 draws 43.5 mW at TT (9.0 mW of logic with its own activity, 34.5 mW of
 SRAM estimates), and the static drop from the 8 M9 pins of each rail is
 4.75 mV (0.68%) on VDD and 4.43 mV (0.63%) on VSS.
@@ -285,7 +285,7 @@ SRAM estimates), and the static drop from the 8 M9 pins of each rail is
 ========
 
 The block holds 21 SRAMs of the kit's example macros in three columns.
-They are listed below with the x position of each column in runs r07 to r12
+They are listed below with the x position of each column in runs r07 to r13
 (the floorplan stages have not changed since run r07), where
 each column stands on the south core edge with 2.16 um between stacked
 macros (abutted in run r06).
@@ -355,7 +355,7 @@ Target                                    Writes
 
 The crossing report and the phase simulation result are kept in ``doc``
 beside these notes, each written by its generator and naming its run, both
-from run r12. The hand-off's small views of run r12 (LEF, Liberty, SDC and
+from run r13. The hand-off's small views of run r13 (LEF, Liberty, SDC and
 the manifest) are committed in ``handoff``.
 
 11. Open items
@@ -364,10 +364,10 @@ the manifest) are committed in ``handoff``.
 The items below stand open for integration. Every miss of the sign-off
 checks stands in the project's pending list with its figure.
 
-* The block is not signed off. On run r12 sign-off ends SIGNOFF OPEN:
+* The block is not signed off. On run r13 sign-off ends SIGNOFF OPEN:
   every check passes but gatesim, power and IR drop, which cannot run (see
   section 7.2). Release 1.0 (run r10) also missed the clock slew limit on
-  10 pins; runs r11 and r12 meet it (53.8 ps worst at TT in r12).
+  10 pins; runs r11 to r13 meet it (53.8 ps worst at TT in r13).
 * The clk_core insertion at SS is 396.9 ps against the specification's
   350 ps (section 3.2). The chip must balance against the figures of
   section 3.2, or the Liberty models' clock arcs, and not against the
@@ -379,4 +379,4 @@ checks stands in the project's pending list with its figure.
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run
-  r12 (the divider phase simulation result beside these notes).
+  r13 (the divider phase simulation result beside these notes).

@@ -57,7 +57,8 @@ The large views (GDS, DEF, netlists, SPEF) are not committed. ``make
 handoff`` writes them into ``build/handoff`` from the final database, and
 the manifest gives the size and SHA-256 of each as run r10 wrote it.
 
-After the release, runs r11 (commit e31dc67) and then r12 (commit 6cb12b2)
+After the release, runs r11 (commit e31dc67), r12 (commit 6cb12b2) and
+r13 (release 1.1, commit 9974488, notes in ``doc/release-1.1.rst``)
 replaced these generated files and the integration notes' figures with
 their own; the r10 versions stand at commit 9f652fb in the history.
 

@@ -11,73 +11,69 @@ clocks (clk_core, clk_half, clk_quarter, clk_ring).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run r12 (commit 6cb12b2): signal
-wires on M2 (light blue) to M7 (violet), the M6 supply straps in red, and
-the three SRAM columns in grey, their macros 2.16 um apart, with the
-ingress strip at the west edge and the logic of the detector and
-correlator between the columns.
+The picture is the routed design of run r13 (commit 9974488, the same
+bytes as run r12's picture): signal wires on M2 (light blue) to M7
+(violet), the M6 supply straps in red, and the three SRAM columns in grey,
+their macros 2.16 um apart, with the ingress strip at the west edge and
+the logic of the detector and correlator between the columns.
 
-**Status: not signed off. Release 1.0 is tagged (v1.0, commit a61ca4e)
-with open items; runs r11 and r12 close all but one of the design's own
-misses.** Run r12 built commit 6cb12b2 (the tree stage balanced at SS and
-FF) from the trees on, on run r11's stages up to placement, and ran `make
-signoff`: the sign-off run ends **SIGNOFF OPEN**, 25 checks pass, and only
-gatesim, power and IR drop fail, on their `tool:` rows. `signoff run
-signoff/pae.toml --release` on the same build ends **SIGNOFF FAIL** (26 pass; gatesim, power and ir fail),
-since the release bars allow nothing open. Setup and hold are met in both
-modes at SS, TT and FF; the clock slew (53.8 ps worst at TT), routing,
-DRC, LVS, the RTL comparison and the crossing structure pass. Of the own
-checks, every one passes but the clk_core insertion delay (396.9 ps
-against 350 ps at SS), the scan shift on a second try after the chain
-report that the copied build lacked was restored; the crossing arrival
-target now holds at SS and FF (44.2 ps worst). Run r11 (commit e31dc67)
-is the last build from an empty build folder; its second sign-off run
-also ended SIGNOFF OPEN. The run records are
-`runs/r12_closure.rst` and `runs/r11_closure.rst`; release 1.0 is
-described in `doc/release-1.0.rst` and its run in `runs/r10_release.rst`.
+**Status: not signed off. Release 1.1 is tagged (v1.1, commit 9974488)
+with open items.** Run r13 built commit 9974488 from a clean clone with an
+empty build folder and ran `make signoff`: the sign-off run ends
+**SIGNOFF OPEN**, 25 checks pass, and only gatesim, power and IR drop
+fail, on their `tool:` rows. `signoff run signoff/pae.toml --release` on
+the same build ends **SIGNOFF FAIL** (26 pass; gatesim, power and ir
+fail), since the release bars allow nothing open. Setup and hold are met
+in both modes at SS, TT and FF; the clock slew (53.8 ps worst at TT),
+routing, DRC, LVS, the RTL comparison and the crossing structure pass. Of
+the nine own checks, eight pass inside `make signoff`; the clock check
+fails on the clk_core insertion delay alone (396.9 ps against 350 ps at
+SS). The run record is `runs/r13_release.rst`, and release 1.1 is
+described in `doc/release-1.1.rst`. Release 1.0 (v1.0, commit a61ca4e,
+run r10) is described in `doc/release-1.0.rst`.
 
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
-r12 figures come from `make signoff THREADS=12` (signoff 1.6d, extracted
-parasitics) at commit 6cb12b2 in a clean clone whose build folder held run
-r11's stages up to placement (the same bytes as a build from empty would
-give, run record r12 section 1), and the project's own checks on the final
-database of run r12.
+r13 figures come from `make signoff THREADS=12 ECO_THREADS=12` (signoff
+1.6d, extracted parasitics) at commit 9974488 in a clean clone whose build
+folder began empty, and the project's own checks inside it on the final
+database of run r13. Run r12 (commit 6cb12b2, the same flow) gave the same
+figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r12, 6cb12b2 |
-| Bench runs | all pass | 16 of 16 items | r12, 6cb12b2 |
-| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r12, 6cb12b2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r12, 6cb12b2 |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,815 logic cells, 88,373 placed (6,642 of them hold buffers, 23 ECO delay cells) | r12, 6cb12b2 |
-| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r12, 6cb12b2 |
-| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | r12, 6cb12b2 |
-| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | r12, 6cb12b2 |
-| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | r12, 6cb12b2 |
-| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | r12, 6cb12b2 |
-| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | r12, 6cb12b2 |
-| RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, 5 of 33,281 compare points rest on 64 random runs of 20,000 cycles | r12, 6cb12b2 |
-| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | r12, 6cb12b2 |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | r12, 6cb12b2 |
-| Routing markers, shorts, opens | none | 0, 0, 0 | r12, 6cb12b2 |
-| DRC (flow deck, windows) | no marker outside the stock rules | 0 | r12, 6cb12b2 |
-| LVS (metal trace) | clean | clean | r12, 6cb12b2 |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | r12, 6cb12b2 |
-| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | r12, 6cb12b2 |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | r12, 6cb12b2 |
-| SLVT share (own check) | 28% of cells | 6.98% of logic cells | r12, 6cb12b2 |
-| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors (run again alone after `make signoff`, whose copy of the build lacked the chain report, run record r12 section 6); 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | r12, 6cb12b2 |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | r12, 6cb12b2 |
-| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | r12, 6cb12b2 |
+| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r13, 9974488 |
+| Bench runs | all pass | 16 of 16 items | r13, 9974488 |
+| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r13, 9974488 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r13, 9974488 |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,815 logic cells, 88,373 placed (6,642 of them hold buffers, 23 ECO delay cells) | r13, 9974488 |
+| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r13, 9974488 |
+| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | r13, 9974488 |
+| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | r13, 9974488 |
+| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | r13, 9974488 |
+| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | r13, 9974488 |
+| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | r13, 9974488 |
+| RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, 5 of 33,281 compare points rest on 64 random runs of 20,000 cycles | r13, 9974488 |
+| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | r13, 9974488 |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | r13, 9974488 |
+| Routing markers, shorts, opens | none | 0, 0, 0 | r13, 9974488 |
+| DRC (flow deck, windows) | no marker outside the stock rules | 0 | r13, 9974488 |
+| LVS (metal trace) | clean | clean | r13, 9974488 |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | r13, 9974488 |
+| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | r13, 9974488 |
+| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | r13, 9974488 |
+| SLVT share (own check) | 28% of cells | 6.98% of logic cells | r13, 9974488 |
+| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | r13, 9974488 |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | r13, 9974488 |
+| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | r13, 9974488 |
 
-Run r11 (e31dc67, from an empty build folder) also ended SIGNOFF OPEN,
-on its second sign-off run, with 3 crossing pairs over at FF (-51.0 ps)
-and clk_core at 396.6 ps (`runs/r11_closure.rst`).
-Release 1.0 (run r10, a61ca4e) had the clock slew miss on 10 pins (66.44
-ps) and 10 crossing pairs over at SS (+54.2 ps); its figures are in
-`runs/r10_release.rst` and `doc/release-1.0.rst`.
+Runs r11 (e31dc67, from an empty build folder; 3 crossing pairs over at
+FF, -51.0 ps) and r12 (6cb12b2, on run r11's placement) are recorded in
+`runs/r11_closure.rst` and `runs/r12_closure.rst`. Release 1.0 (run r10,
+a61ca4e) had the clock slew miss on 10 pins (66.44 ps) and 10 crossing
+pairs over at SS (+54.2 ps); its figures are in `runs/r10_release.rst`
+and `doc/release-1.0.rst`.
 
 ## Test command
 
@@ -119,16 +115,13 @@ broken input. The hold ECO (`mk/eco.mk`) times the routed database on
 sign-off's extraction in both modes at SS and FF, places delay cells on
 what misses and routes again, and copies the database when nothing misses.
 
-Run r11 (12 threads, from an empty build folder) took 5,678 s from start to
-the final database: synthesis 246 s, global placement 751 s, detailed
-routing 2,339 s (33.8 GB) and the ECO's one round 1,325 s (34.7 GB),
-because the router sweeps the whole die even for a few nets. The sign-off
-run inside `make signoff` took 13.5 minutes beside the first own checks,
-and `make signoff` as a whole 37 minutes after the final database, own
-checks included; the repeated sign-off run took 21 minutes at `-j 6`
-beside the release run and the hand-off. Run r12, from the trees on,
-took 3,531 s to the final database (detailed routing 1,665 s, 33.1 GB;
-the ECO round 1,047 s, 34.4 GB) and `make signoff` 37 minutes. Run one `make` at a time in a
+Run r13 (12 threads, from an empty build folder) took 4,252 s from start
+to the final database: synthesis 188 s, global placement 547 s, detailed
+routing 1,628 s (33.2 GB) and the ECO's one round 1,018 s (34.3 GB),
+because the router sweeps the whole die even for a few nets. `make
+signoff` then took 2,155 s (36 minutes), its sign-off run and own checks
+included; the release run took 19 minutes at `-j 6` beside the hand-off.
+Run one `make` at a time in a
 build folder: the content stamps are rewritten by every make, and two side
 by side raced on them in run r10 (run record r10, section 1).
 
@@ -140,30 +133,24 @@ final netlist, `doc/phase_simulation.rst`) and `make handoff` (GDS, LEF,
 Liberty at SS, TT and FF, netlists, SPEF, SDC, DEF and a manifest, with
 `handoff-check-lef` and `handoff-check-liberty`).
 
-## Runs r11 and r12 after the release
+## Release 1.1
 
-Run r12 (commit 6cb12b2, record `runs/r12_closure.rst`) rebuilt the stages
-from the trees on, on run r11's build up to placement; no tag is set on
-it. Its verdicts are:
-
-| Command | Verdict | Time |
-|---|---|---|
-| `make signoff THREADS=12 ECO_THREADS=12` (signoff run inside it; own checks) | SIGNOFF OPEN: 25 pass; gatesim, power and ir open on their `tool:` rows. Own checks: 7 of 9 pass inside it; scan-shift failed on the chain report missing from the copied build, and passed alone once the report was copied; clock-check fails (clk_core insertion) | 3,531 s from the trees to the final database, then 2,191 s for sign-off and own checks |
-| `signoff run signoff/pae.toml --release -j 6` | SIGNOFF FAIL: 26 pass; gatesim, power and ir fail (the release bars allow no open row) | 1,157 s, beside the hand-off |
-| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks); Liberty check pass on 2,454 arcs at SS, TT and FF | 347 s, 1 s and 556 s |
-
-The crossing report, phase simulation result, hand-off views, layout
-picture and `runs/signoff.csv` committed now are those of run r12.
-
-Run r11 (commit e31dc67, record `runs/r11_closure.rst`) is the last build
-from an empty build folder. Its verdicts are:
+Tag v1.1 is commit 9974488, the commit of run r13 (record
+`runs/r13_release.rst`), built from a clean clone with an empty build
+folder. Its verdicts are:
 
 | Command | Verdict | Time |
 |---|---|---|
-| `make signoff THREADS=12 ECO_THREADS=12` (signoff run inside it; own checks) | SIGNOFF FAIL on one item, the stale clock slew row of `signoff/pending` (nothing left under it); otherwise as below. Own checks 7 of 9 pass (clock-check and crossing-report fail) | 5,678 s to the final database, then 2,237 s for sign-off and own checks |
-| `signoff run signoff/pae.toml -j 6 --record` at 8682f33, same build | SIGNOFF OPEN: 25 pass; gatesim, power and ir open on their `tool:` rows | 1,265 s |
-| `signoff run signoff/pae.toml --release -j 6` | SIGNOFF FAIL: 26 pass; gatesim, power and ir fail (the release bars allow no open row) | 1,270 s, beside the repeated run and the hand-off |
-| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks); Liberty check pass on 2,454 arcs at SS, TT and FF | 397 s, 1 s and 594 s |
+| `make signoff THREADS=12 ECO_THREADS=12` (signoff run inside it; own checks) | SIGNOFF OPEN: 25 pass; gatesim, power and ir open on their `tool:` rows. Own checks 8 of 9 pass; clock-check fails (clk_core insertion) | 4,252 s to the final database, then 2,155 s for sign-off and own checks |
+| `signoff run signoff/pae.toml --release -j 6` | SIGNOFF FAIL: 26 pass; gatesim, power and ir fail (the release bars allow no open row) | 1,148 s, beside the hand-off |
+| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks); Liberty check pass on 2,454 arcs at SS, TT and FF | 345 s, 1 s and 543 s |
+
+The release holds the RTL, bench, constraints, flow and sign-off
+configuration of 9974488 and, committed after it from run r13, the
+crossing report (`doc/crossing_report.rst`, `doc/crossings.tsv`), the
+phase simulation result (`doc/phase_simulation.rst`), the hand-off's small
+views (`handoff/`), the layout picture, `runs/signoff.csv` and the run
+record. What it contains and what it does not is in `doc/release-1.1.rst`.
 
 ## Release 1.0
 
@@ -177,7 +164,7 @@ Tag v1.0 is commit a61ca4e, the commit of run r10. Its verdicts are:
 
 The release holds the RTL, bench, constraints, flow and sign-off
 configuration of a61ca4e and, committed after it from run r10 (and since
-replaced by those of runs r11 and then r12), the crossing report (`doc/crossing_report.rst`, `doc/crossings.tsv`), the
+replaced by those of runs r11, r12 and r13), the crossing report (`doc/crossing_report.rst`, `doc/crossings.tsv`), the
 phase simulation result (`doc/phase_simulation.rst`), the hand-off's
 small views (`handoff/`), the layout picture and the run record. What it
 contains and what it does not is in `doc/release-1.0.rst`.
@@ -213,7 +200,7 @@ in runs r07 and r08).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages, the own checks and pictures |
 | `signoff/` | locked limits, sign-off configuration, open items |
-| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r12 (generated; release 1.0 holds those of run r10) |
+| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r13 (generated; release 1.1; release 1.0 holds those of run r10) |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
 
 ## Closed
@@ -224,58 +211,58 @@ in runs r07 and r08).
 - RTL of every unit at full size, LANES = 4; RTL freeze at 7916898 with
   two changes (741591b, 6e4f46e).
 - Flow from synthesis to GDS, run end to end from an empty build folder as
-  run r11: frozen outline, 2.16 um between stacked SRAMs (held by the
+  runs r11 and r13: frozen outline, 2.16 um between stacked SRAMs (held by the
   floorplan check), port buffers at every port, non-scan dividers behind a
   generation buffer, 16 stitched chains, a bounded scan enable tree, trees
   with clusters of 45, leaves split over 25 um, BUFx24 leaf and branch
   drivers, SRAM clock delay stages, shift hold at SS and FF, global
   routing with no overflow, detailed routing to zero markers, and the hold
-  ECO on the routed database (one round, 0 markers). Run r12 adds to the
-  tree stage a balance of the divided roots at SS and FF.
-- In runs r11 and r12: sign-off SIGNOFF OPEN with only the three `tool:`
+  ECO on the routed database (one round, 0 markers). Runs r12 and r13 add
+  to the tree stage a balance of the divided roots at SS and FF.
+- In runs r11 to r13: sign-off SIGNOFF OPEN with only the three `tool:`
   rows open; setup and hold met in both modes at SS, TT and FF; clock
-  slew within 60 ps at TT (52.7 and 53.8 ps); data slew within 320 ps;
+  slew within 60 ps at TT (52.7, 53.8 and 53.8 ps); data slew within 320 ps;
   routing with no marker, short or open; LVS clean; DRC clean; tree, port
   buffers, port skew, equivalence, RTL comparison, crossings,
   constraints, exceptions, placement, grid, macros, size and goals pass;
   bench, coverage and mutants pass.
-- Own checks on the final database of run r12: scan shift through all 16 chains (0 errors), 48 of
-  48 netlist runs, four-state start-up, phase at 16 release offsets and
+- Own checks inside `make signoff` on the final database of run r13: scan
+  shift through all 16 chains (0 errors), 48 of 48 netlist runs, four-state start-up, phase at 16 release offsets and
   three single-domain resets on the RTL and the netlist, SLVT share
   6.98%, skew within 80 ps in both modes, divided-clock insertion within
   420 ps, crossing arrivals within 50 ps at SS and FF in both modes (44.2
   ps worst), power and IR drop stand-ins.
 - The crossing report, the phase simulation result and the hand-off's
-  small views of run r12, committed as generated files; release 1.0 (run
-  r10) is tagged.
+  small views of run r13, committed as generated files; release 1.1 (run
+  r13) and release 1.0 (run r10) are tagged.
 - `make scan-shift` reads `build/flow/final.odb` by default. Its old
   default, `build/flow/3_place.odb`, gave a netlist that stops in
   Verilator ('Assigning to input/const variable' on scan_en, scan_in and
   test_mode, run r12): before the final stage the port buffers leave each
   port's name on the net inside the buffer. `make scan-shift-fails` on run
-  r12's final database still rejects the swapped chain links.
+  r12's final database still rejects the swapped chain links. (The change
+  came after the release commit of 1.1.)
 
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off runs of r11 and r12 end SIGNOFF OPEN.
+the sign-off runs of r11 to r13 end SIGNOFF OPEN.
 
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, retried on the r12 netlists, and
+  shared edge. Every gatesim run fails, retried on the r13 netlists, and
   power and IR cannot run the workload. `make netlist-sim` stands in for
   gatesim (48 of 48), `make power-estimate` and `make ir-drop` for the
   other two.
 - Clock insertion (own check): clk_core reaches 396.9 ps at SS (limit
   350 ps) after six tree designs (r06 398.4, r07 419.6, r08 375.3, r10
-  403.9, r11 396.6, r12 396.9 ps; best r08). Its leaves must arrive with
-  the divided clocks', whose roots sit about 120 ps after the pin and
-  which meet their own 420 ps (401.5 and 405.8 ps), so the clk_core root
-  is padded by two stages to them. FF passes. A shorter divided tree has
-  not been tried.
-- Run r12 was built on run r11's stages up to placement (the same bytes);
-  the last build from an empty build folder is run r11.
+  403.9, r11 396.6, r12 and r13 396.9 ps; best r08). Its leaves must
+  arrive with the divided clocks', whose roots sit about 120 ps after the
+  pin and which meet their own 420 ps (401.5 and 405.8 ps), so the
+  clk_core root is padded by two stages to them. FF passes. After run
+  r13, the tree stage was found to place the clk_core root buffer 50 um
+  east of the pin (run record r13, section 7).
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
@@ -284,8 +271,8 @@ the sign-off runs of r11 and r12 end SIGNOFF OPEN.
   pins (found while correcting the hand-off model), which costs about
   30 ps per 10 fF of chip load. Not changed.
 - The ECO's detailed routing sweeps the whole die even for a few nets
-  (1,047 s and 34.4 GB for 9 endpoints in run r12).
+  (1,018 s and 34.3 GB for 9 endpoints in run r13).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
-- The tree stage's build time grew to 323 s with the two-corner step
-  (four sessions of one corner, run r12).
+- The tree stage's build time grew to 283 to 323 s with the two-corner
+  step (four sessions of one corner, runs r12 and r13).

@@ -161,15 +161,18 @@ The error therefore grows with the pin wire. At SS on r06 it is 0.3 ps for
 derate that the chip puts on every arc, and it rejects long unbuffered
 pin wires.
 
-## 6. Results on run r12
+## 6. Results on run r13
 
-The committed LEF, Liberty, SDC and manifest are those of run r12 (commit
-6cb12b2), written by `make handoff` from its final database and sign-off's
+The committed LEF, Liberty, SDC and manifest are those of run r13, the
+release run of 1.1 (tag v1.1, commit 9974488, built from an empty build
+folder), written by `make handoff` from its final database and sign-off's
 extraction. Release 1.0 (tag v1.0, commit a61ca4e) carried the views of
-run r10; the LEF and the SDC of runs r11 and r12 are the same bytes as
-r10's, and the Liberty models differ in their timing. The block is not
-signed off (see the README's open items), so the models carry the timing
-of a design with open items. Both checks passed on them.
+run r10. The LEF and the SDC of runs r11 to r13 are the same bytes as
+r10's; the Liberty models of runs r12 and r13 are the same bytes, and
+their manifests differ only in the GDS and SPEF checksums. The block is
+not signed off (see the README's open items), so the models carry the
+timing of a design with open items. Both checks passed on them, with the
+same reports as on run r12.
 
 The abstract passed its check with 761 pins (east M4 145, north M5 195,
 south M5 34, west M4 385), 775 pin shapes and 861 kept tracks. The timing
@@ -184,9 +187,9 @@ model and flat netlist are listed below (ps).
 | Arcs over the limit | 0 | 0 | 0 |
 
 The run times on this machine, beside the release sign-off run of run
-r12, were 347 s for `make handoff` (each model 110 to 116 s, one thread,
-1.36 GB), 1 s for `make handoff-check-lef` and 556 s for `make
-handoff-check-liberty` (1.03 GB).
+r13, were 345 s for `make handoff` (one thread a model, 1.37 GB), 1 s for
+`make handoff-check-lef` and 543 s for `make handoff-check-liberty` (1.03
+GB).
 
 On run r06, before the flow buffered its ports, 20 to 24 `result_data`
 arcs a corner missed the clock-to-output limit by up to 30 ps (its
