@@ -102,14 +102,14 @@ result_data[143:0]  out    result word (section 4)
 The ring port runs on clk_ring. A flit is transferred on every rising edge of
 clk_ring at which the valid bit is high.
 
-==================  =====  ===========================================================
-Port                Dir    Description
-==================  =====  ===========================================================
-ring_in_valid       in     flit valid from the previous node
-ring_in_data[63:0]  in     flit (section 5)
-ring_out_valid      out    flit valid to the next node
-ring_out_data[63:0] out    flit
-==================  =====  ===========================================================
+===================  =====  ===========================================================
+Port                 Dir    Description
+===================  =====  ===========================================================
+ring_in_valid        in     flit valid from the previous node
+ring_in_data[63:0]   in     flit (section 5)
+ring_out_valid       out    flit valid to the next node
+ring_out_data[63:0]  out    flit
+===================  =====  ===========================================================
 
 3. Time base and symbol count
 =============================
@@ -214,26 +214,26 @@ it writes nothing and returns an error, and the master sends both flits again.
 
 The registers are listed below. Addresses are word addresses.
 
-==================  ==========  ======  ====================================================
-Address             Name        Access  Description
-==================  ==========  ======  ====================================================
-0x0000              ID          RO      0x50414501
-0x0001              CONTROL     RW      bit 0: active template page (reset 0)
-0x0002              DET_THR     RW      bits 7:0 first-dwell threshold T1 (reset 0x60)
-0x0003              VERIFY      RW      bits 7:0 verify threshold T2 (reset 0x50),
-                                        bits 11:8 verify count V, 1 to 15 (reset 3)
-0x0004              PEAK_THR    RW      peak verify threshold (reset 0x00001000)
-0x0005              POST_BEATS  RW      bits 6:0 beats written after the end mark,
-                                        2 to 64 (reset 4)
-0x0006              END_TIMEOUT RW      bits 15:0 clk_core cycles from confirm to end
-                                        mark (reset 96)
-0x0007              STATUS      RW      bit 0 sync phase error, sticky; writing 1 clears
-0x0100 + 2n         CTX_LO(n)   RW      context word of ONU n, bits 31:0 (first flit)
-0x0101 + 2n         CTX_HI(n)   RW      context word of ONU n, bits 63:32 (second flit)
-0x1000 + 0x400q     TEMPLATE    WO      template q, page p, bin k:
-+ 0x100p + k                            0x1000 + 0x400q + 0x100p + k, k from 0 to 255;
-                                        bins 0 to 127 are first flits, 128 to 255 second
-==================  ==========  ======  ====================================================
+==================  ===========  ======  ====================================================
+Address             Name         Access  Description
+==================  ===========  ======  ====================================================
+0x0000              ID           RO      0x50414501
+0x0001              CONTROL      RW      bit 0: active template page (reset 0)
+0x0002              DET_THR      RW      bits 7:0 first-dwell threshold T1 (reset 0x60)
+0x0003              VERIFY       RW      bits 7:0 verify threshold T2 (reset 0x50),
+                                         bits 11:8 verify count V, 1 to 15 (reset 3)
+0x0004              PEAK_THR     RW      peak verify threshold (reset 0x00001000)
+0x0005              POST_BEATS   RW      bits 6:0 beats written after the end mark,
+                                         2 to 64 (reset 4)
+0x0006              END_TIMEOUT  RW      bits 15:0 clk_core cycles from confirm to end
+                                         mark (reset 96)
+0x0007              STATUS       RW      bit 0 sync phase error, sticky; writing 1 clears
+0x0100 + 2n         CTX_LO(n)    RW      context word of ONU n, bits 31:0 (first flit)
+0x0101 + 2n         CTX_HI(n)    RW      context word of ONU n, bits 63:32 (second flit)
+0x1000 + 0x400q     TEMPLATE     WO      template q, page p, bin k:
++ 0x100p + k                             0x1000 + 0x400q + 0x100p + k, k from 0 to 255;
+                                         bins 0 to 127 are first flits, 128 to 255 second
+==================  ===========  ======  ====================================================
 
 Register values outside their stated ranges are clipped to the range when
 used. Thresholds, verify count, post beats and end timeout are taken by the

@@ -253,16 +253,16 @@ In ``shift`` the merged core trees spread over 67.7 ps at SS and 71.1 ps at
 FF. The crossing report's worst arrival difference by clock pair (ps, late
 / early, ``func``):
 
-======================  ===============  ===============
-Pair                    SS               FF
-======================  ===============  ===============
-clk_core to clk_half    +37.5 / +35.1    -35.7 / -31.2
-clk_core to clk_quarter -29.6 / -25.1    -51.0 / -43.5
-clk_half to clk_core    -32.3 / -26.4    -27.6 / -22.9
-clk_half to clk_quarter -20.0 / +17.6    -40.2 / -32.0
-clk_quarter to clk_core +24.2 / -22.3    +47.0 / +40.2
-clk_quarter to clk_half -21.2 / -18.6    +41.3 / +32.7
-======================  ===============  ===============
+=======================  ===============  ===============
+Pair                     SS               FF
+=======================  ===============  ===============
+clk_core to clk_half     +37.5 / +35.1    -35.7 / -31.2
+clk_core to clk_quarter  -29.6 / -25.1    -51.0 / -43.5
+clk_half to clk_core     -32.3 / -26.4    -27.6 / -22.9
+clk_half to clk_quarter  -20.0 / +17.6    -40.2 / -32.0
+clk_quarter to clk_core  +24.2 / -22.3    +47.0 / +40.2
+clk_quarter to clk_half  -21.2 / -18.6    +41.3 / +32.7
+=======================  ===============  ===============
 
 The capture SRAM pairs that failed run r10 and the trial of aa06d07 are
 now within +37.5 ps at SS.

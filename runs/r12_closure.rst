@@ -201,16 +201,16 @@ and 13.9 ps at FF when routed, against 17.9 and 12.5 ps on estimates.
 The crossing report's worst arrival difference by clock pair (ps, late /
 early, ``func``):
 
-======================  ===============  ===============
-Pair                    SS               FF
-======================  ===============  ===============
-clk_core to clk_half    +39.4 / +37.1    -32.8 / -28.7
-clk_core to clk_quarter +42.5 / +38.6    -38.5 / -32.3
-clk_half to clk_core    -33.3 / -27.4    -27.8 / -23.1
-clk_half to clk_quarter +38.3 / +33.5    -27.5 / -20.9
-clk_quarter to clk_core -44.2 / -40.6    +34.4 / +29.2
-clk_quarter to clk_half -37.0 / -31.7    +29.8 / +22.6
-======================  ===============  ===============
+=======================  ===============  ===============
+Pair                     SS               FF
+=======================  ===============  ===============
+clk_core to clk_half     +39.4 / +37.1    -32.8 / -28.7
+clk_core to clk_quarter  +42.5 / +38.6    -38.5 / -32.3
+clk_half to clk_core     -33.3 / -27.4    -27.8 / -23.1
+clk_half to clk_quarter  +38.3 / +33.5    -27.5 / -20.9
+clk_quarter to clk_core  -44.2 / -40.6    +34.4 / +29.2
+clk_quarter to clk_half  -37.0 / -31.7    +29.8 / +22.6
+=======================  ===============  ===============
 
 Every pair is within 50 ps at SS and FF in both modes (worst 44.2 ps, SS;
 run record r11 section 7 estimated 42.6 ps at SS and 37.4 ps at FF for
