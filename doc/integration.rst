@@ -369,7 +369,10 @@ checks stands in the project's pending list with its figure.
   section 7.2). Release 1.0 (run r10) also missed the clock slew limit on
   10 pins; runs r11 to r13 meet it (53.8 ps worst at TT in r13).
 * The clk_core insertion at SS is 396.9 ps against the specification's
-  350 ps (section 3.2). The chip must balance against the figures of
+  350 ps (section 3.2). Run r14, after the release, places the clk_core
+  root buffer at the pin (release 1.1 has it 50 um east of the pin) and
+  reaches 390.8 ps; its views are not in ``handoff``, and the figures of
+  section 3.2 stay those of release 1.1. The chip must balance against the figures of
   section 3.2, or the Liberty models' clock arcs, and not against the
   limit.
 * The result_data output buffers sit about 3.6 kOhm of wire from their

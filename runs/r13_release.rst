@@ -39,7 +39,7 @@ Stage                  Time (s)    Peak (GB)  Result
 Synthesis              188         0.7        82,440 cells
 Floorplan to grid      68          1.4
 Global placement       547         1.6
-Scan stitch, placement 55          1.3        16 chains
+Stitch and placement   55          1.3        16 chains
 Trees (SS)             283         1.7        as run r12; 1,246 hold buffers
 Shift hold (SS)        36          1.4        18 hold buffers
 Shift hold (FF)        42          1.4        1,702 hold buffers
@@ -229,6 +229,8 @@ the names separated, the tree stage on the same placement gave unpadded
 means of 300.6 / 378.8 / 242.9 ps and, after the balance (clk_core +3
 stages), 380.4 / 380.9 / 390.5 ps at SS, with gaps to clk_core at FF of
 -1.5 and -12.7 ps (as built: 399.5 / 394.8 / 404.5 ps, -12.5 and -23.6 ps).
+Commit b12102a makes this change, and run r14 built it from the trees on
+(run record r14).
 
 8. Burn-down
 ============

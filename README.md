@@ -32,41 +32,53 @@ SS). The run record is `runs/r13_release.rst`, and release 1.1 is
 described in `doc/release-1.1.rst`. Release 1.0 (v1.0, commit a61ca4e,
 run r10) is described in `doc/release-1.0.rst`.
 
+After the release, run r14 built commit b12102a, which puts the clk_core
+root buffer at the clk_core pin (the tree stage had placed it 50 um east
+of the pin), from the trees on over a copy of run r13's stages up to
+placement. Its sign-off run also ends **SIGNOFF OPEN** with only the
+three `tool:` rows open, and the same eight own checks pass; clk_core
+insertion came down to 390.8 ps, still over 350 ps, and the worst crossing
+arrival to 37.5 ps (record `runs/r14_closure.rst`). The committed
+deliverables (crossing report, phase result, hand-off views, picture) stay
+those of the release run r13.
+
 ## Targets and measured results
 
-Each figure names the run that made it; run records are in `runs/`. The
-r13 figures come from `make signoff THREADS=12 ECO_THREADS=12` (signoff
-1.6d, extracted parasitics) at commit 9974488 in a clean clone whose build
-folder began empty, and the project's own checks inside it on the final
-database of run r13. Run r12 (commit 6cb12b2, the same flow) gave the same
-figures.
+Each figure names the run that made it; run records are in `runs/`. Both
+columns come from `make signoff THREADS=12 ECO_THREADS=12` (signoff 1.6d,
+extracted parasitics) and the project's own checks inside it on the final
+database. Run r13 built commit 9974488, release 1.1, in a clean clone whose
+build folder began empty (run r12, commit 6cb12b2, the same flow, gave the
+same figures). Run r14 built commit b12102a, which places the clk_core
+root buffer at its pin, from the trees on over a copy of run r13's stages
+up to placement.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | r13, 9974488 (release 1.1) | r14, b12102a |
 |---|---|---|---|
-| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | r13, 9974488 |
-| Bench runs | all pass | 16 of 16 items | r13, 9974488 |
-| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | r13, 9974488 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r13, 9974488 |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 76,815 logic cells, 88,373 placed (6,642 of them hold buffers, 23 ECO delay cells) | r13, 9974488 |
-| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | r13, 9974488 |
-| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | r13, 9974488 |
-| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | r13, 9974488 |
-| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | r13, 9974488 |
-| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | r13, 9974488 |
-| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | r13, 9974488 |
-| RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, 5 of 33,281 compare points rest on 64 random runs of 20,000 cycles | r13, 9974488 |
-| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | r13, 9974488 |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | r13, 9974488 |
-| Routing markers, shorts, opens | none | 0, 0, 0 | r13, 9974488 |
-| DRC (flow deck, windows) | no marker outside the stock rules | 0 | r13, 9974488 |
-| LVS (metal trace) | clean | clean | r13, 9974488 |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | r13, 9974488 |
-| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | r13, 9974488 |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | r13, 9974488 |
-| SLVT share (own check) | 28% of cells | 6.98% of logic cells | r13, 9974488 |
-| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | r13, 9974488 |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | r13, 9974488 |
-| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | r13, 9974488 |
+| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | 2,997 |
+| Bench runs | all pass | 16 of 16 items | 16 of 16 items |
+| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | 97.96% lines, 96.71% branches |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 88,373 placed (6,642 hold buffers, 23 ECO delay cells) | 88,118 placed (6,394 hold buffers, 18 ECO delay cells) |
+| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | 40,956 um2 |
+| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | +23.6 / +311.0 / +374.9 ps |
+| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | +929.9 / +953.3 / +964.6 ps |
+| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | +27.2 / +14.4 / +5.8 ps |
+| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | +12.1 / +11.8 / +5.8 ps |
+| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | 55.461 ps worst, 0 of 10,391 pins over |
+| RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, the other 5 rest on 64 random runs of 20,000 cycles | the same |
+| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | 303.2 ps worst at SS, 0 pins over |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | 30.7 ps at SS on clk_core (passes at 50 ps) |
+| Routing markers, shorts, opens | none | 0, 0, 0 | 0, 0, 0 |
+| DRC (flow deck, windows) | no marker outside the stock rules | 0 | 0 |
+| LVS (metal trace) | clean | clean | clean |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | SS 390.8 / 393.7 / 398.1 ps (clk_core open); FF 270.5 / 277.1 / 253.0 ps |
+| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | func SS 60.0 / 52.2 / 29.6 ps; shift 69.9 ps at SS and 57.0 ps at FF |
+| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | SS 37.5 ps, FF 33.4 ps worst; 0 pairs over |
+| SLVT share (own check) | 28% of cells | 6.98% of logic cells | 7.01% of logic cells |
+| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | the same |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,167 pins active |
+| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | VDD 4.84 mV (0.69%), VSS 4.39 mV (0.63%) |
 
 Runs r11 (e31dc67, from an empty build folder; 3 crossing pairs over at
 FF, -51.0 ps) and r12 (6cb12b2, on run r11's placement) are recorded in
@@ -121,6 +133,8 @@ routing 1,628 s (33.2 GB) and the ECO's one round 1,018 s (34.3 GB),
 because the router sweeps the whole die even for a few nets. `make
 signoff` then took 2,155 s (36 minutes), its sign-off run and own checks
 included; the release run took 19 minutes at `-j 6` beside the hand-off.
+Run r14, from the trees on, took 3,576 s from detailed routing to the
+final database (the ECO round twice, 1,797 s) and `make signoff` 1,936 s.
 Run one `make` at a time in a
 build folder: the content stamps are rewritten by every make, and two side
 by side raced on them in run r10 (run record r10, section 1).
@@ -235,6 +249,9 @@ in runs r07 and r08).
 - The crossing report, the phase simulation result and the hand-off's
   small views of run r13, committed as generated files; release 1.1 (run
   r13) and release 1.0 (run r10) are tagged.
+- The clk_core root buffer stands at the clk_core pin (commit b12102a,
+  run r14): the tree stage's SRAM clock loop had reused the pin's position
+  names, which put it 50 um east of the pin since the first tree stage.
 - `make scan-shift` reads `build/flow/final.odb` by default. Its old
   default, `build/flow/3_place.odb`, gave a netlist that stops in
   Verilator ('Assigning to input/const variable' on scan_en, scan_in and
@@ -246,23 +263,31 @@ in runs r07 and r08).
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off runs of r11 to r13 end SIGNOFF OPEN.
+the sign-off runs of r11 to r14 end SIGNOFF OPEN.
 
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, retried on the r13 netlists, and
+  shared edge. Every gatesim run fails, retried on the r13 and r14 netlists, and
   power and IR cannot run the workload. `make netlist-sim` stands in for
   gatesim (48 of 48), `make power-estimate` and `make ir-drop` for the
   other two.
-- Clock insertion (own check): clk_core reaches 396.9 ps at SS (limit
-  350 ps) after six tree designs (r06 398.4, r07 419.6, r08 375.3, r10
-  403.9, r11 396.6, r12 and r13 396.9 ps; best r08). Its leaves must
-  arrive with the divided clocks', whose roots sit about 120 ps after the
-  pin and which meet their own 420 ps (401.5 and 405.8 ps), so the
-  clk_core root is padded by two stages to them. FF passes. After run
-  r13, the tree stage was found to place the clk_core root buffer 50 um
-  east of the pin (run record r13, section 7).
+- Clock insertion (own check): clk_core reaches 390.8 ps at SS in run
+  r14 (limit 350 ps; 396.9 ps in release 1.1) after seven tree designs
+  (r06 398.4, r07 419.6, r08 375.3, r10 403.9, r11 396.6, r12 and r13
+  396.9, r14 390.8 ps; best r08). Its leaves must arrive with the divided
+  clocks', whose roots sit about 120 ps after the pin and which meet
+  their own 420 ps (393.7 and 398.1 ps), so the clk_core root is padded
+  by three stages to them. FF passes. clk_half's tree is the longest: it
+  crosses the die from the north-edge mux behind four lane clock gates,
+  which the tree builder balances with extra stages; three rewirings of
+  it, tried at the tree stage, failed other checks (run record r13,
+  section 7).
+- Release 1.1 carries the clk_core root buffer 50 um east of its pin; run
+  r14 (commit b12102a) fixes it, and its hand-off views and deliverables
+  are not committed (run record r14).
+- Run r14 was built on run r13's stages up to placement; the last build
+  from an empty build folder is run r13.
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
@@ -271,7 +296,9 @@ the sign-off runs of r11 to r13 end SIGNOFF OPEN.
   pins (found while correcting the hand-off model), which costs about
   30 ps per 10 fF of chip load. Not changed.
 - The ECO's detailed routing sweeps the whole die even for a few nets
-  (1,018 s and 34.3 GB for 9 endpoints in run r13).
+  (1,018 s and 34.3 GB for 9 endpoints in run r13; in run r14 a first
+  try stopped on a pin without access point and the second routed clean,
+  1,797 s in all).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
 - The tree stage's build time grew to 283 to 323 s with the two-corner
