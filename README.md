@@ -98,8 +98,9 @@ synthesis through global placement and scan stitching with its failure checks
 supply), the floorplan check and its failing demonstration, and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an
-empty HOME passed in 14 minutes (838 s) at commit a3a4dce on this
-otherwise idle 15-core machine, and in 24 minutes (1,432 s) at commit
+empty HOME passed in 13 minutes (784 s) at commit 4e6aba6 and in 14
+minutes (838 s) at commit a3a4dce, each on this otherwise idle 15-core
+machine, and in 24 minutes (1,432 s) at commit
 74e5669 on this
 15-core machine, beside a scratch routing trial of 8 threads (and in 22
 minutes at 9f652fb, and 24 at a61ca4e at the lowest priority beside run
