@@ -234,9 +234,9 @@ in runs r07 and r08).
   routing with no overflow, detailed routing to zero markers, and the hold
   ECO on the routed database (one round, 0 markers). Runs r12 and r13 add
   to the tree stage a balance of the divided roots at SS and FF.
-- In runs r11 to r13: sign-off SIGNOFF OPEN with only the three `tool:`
+- In runs r11 to r14: sign-off SIGNOFF OPEN with only the three `tool:`
   rows open; setup and hold met in both modes at SS, TT and FF; clock
-  slew within 60 ps at TT (52.7, 53.8 and 53.8 ps); data slew within 320 ps;
+  slew within 60 ps at TT (52.7, 53.8, 53.8 and 55.5 ps); data slew within 320 ps;
   routing with no marker, short or open; LVS clean; DRC clean; tree, port
   buffers, port skew, equivalence, RTL comparison, crossings,
   constraints, exceptions, placement, grid, macros, size and goals pass;
@@ -246,7 +246,8 @@ in runs r07 and r08).
   three single-domain resets on the RTL and the netlist, SLVT share
   6.98%, skew within 80 ps in both modes, divided-clock insertion within
   420 ps, crossing arrivals within 50 ps at SS and FF in both modes (44.2
-  ps worst), power and IR drop stand-ins.
+  ps worst), power and IR drop stand-ins; the same in run r14 (37.5 ps
+  worst crossing arrival).
 - The crossing report, the phase simulation result and the hand-off's
   small views of run r13, committed as generated files; release 1.1 (run
   r13) and release 1.0 (run r10) are tagged.
