@@ -423,10 +423,18 @@ dict for {iterm root} $sram_clocks {
 # 66.4 ps at TT after 21.0 ps of wire delay (16.6 fF of leaf wire).
 set split_span [expr {25 * $dbu}]
 set leaf_split_count 0
+# Each part is split again until every part spans 25 um or less: in run
+# r15 one split left 22 sinks of a 70.7 um leaf over 9.1 by 44.6 um, whose
+# far pins read 65.15 ps of slew at TT (limit 60).
+set split_queue {}
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
-    continue
+  if {[string match clknet_leaf_* [$net getName]]} {
+    lappend split_queue $net
   }
+}
+while {[llength $split_queue] > 0} {
+  set net [lindex $split_queue 0]
+  set split_queue [lrange $split_queue 1 end]
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
     continue
@@ -481,6 +489,8 @@ foreach net [$block getNets] {
   puts [format "cts: %s spans %.1f by %.1f um; %d of its %d sinks moved to clock_split_%d" \
     [$net getName] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
     [llength $moved] [llength $sinks] $leaf_split_count]
+  # Both parts go back on the list.
+  lappend split_queue $net $new_net
 }
 puts "cts: $leaf_split_count loose leaves split"
 
