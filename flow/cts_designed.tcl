@@ -502,10 +502,17 @@ dict for {iterm source} $sram_clocks {
 # 66.4 ps at TT after 21.0 ps of wire delay (16.6 fF of leaf wire).
 set split_span [expr {25 * $dbu}]
 set leaf_split_count 0
+# As in the flow's tree stage, each part is split again until every part
+# spans 25 um or less.
+set split_queue {}
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
-    continue
+  if {[string match clknet_leaf_* [$net getName]]} {
+    lappend split_queue $net
   }
+}
+while {[llength $split_queue] > 0} {
+  set net [lindex $split_queue 0]
+  set split_queue [lrange $split_queue 1 end]
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
     continue
@@ -560,6 +567,7 @@ foreach net [$block getNets] {
   puts [format "cts: %s spans %.1f by %.1f um; %d of its %d sinks moved to clock_split_%d" \
     [$net getName] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
     [llength $moved] [llength $sinks] $leaf_split_count]
+  lappend split_queue $net $new_net
 }
 puts "cts: $leaf_split_count loose leaves split"
 
