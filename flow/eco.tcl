@@ -12,6 +12,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set delay_cell   $::env(ECO_DELAY_CELL)
 set max_stages   $::env(ECO_MAX_STAGES)
 set report_file  $::env(ECO_REPORT)
+set slew_buffer  $::env(ECO_SLEW_BUFFER)
 
 # -----------------------------------------------------------------------------
 # Endpoint tables
@@ -105,6 +106,7 @@ set edits [open $::env(REPORT_DIR)/7_eco_round$round.tcl w]
 puts $edits "# written by flow/eco.tcl, round $round"
 set touched {}
 set added {}
+set unfixed_slew {}
 foreach item $plan {
   lassign $item pin stages
   set sta_pin [get_pins $pin]
@@ -130,8 +132,55 @@ foreach item $plan {
     lappend touched [[$inst findITerm Y] getNet]
   }
 }
-close $edits
 puts "eco: [llength $added] delay cells on [llength $plan] endpoints"
+
+# Each net with a pin over the slew target gets a strong buffer beside its
+# driver, which takes over all of the net's loads, so the driver sees only
+# a short wire. Clock nets and nets with a port are left as they are.
+set slew_nets {}
+foreach key [array names eco_slew] {
+  set pin [join [lrange [split $key ,] 2 end] ,]
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] != 1} {
+    lappend unfixed_slew $pin
+    continue
+  }
+  set net [[sta::sta_to_db_pin $sta_pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+    lappend unfixed_slew $pin
+    continue
+  }
+  if {$net ni $slew_nets} {
+    lappend slew_nets $net
+    set sta_net_name($net) [get_full_name [get_nets -of_objects $sta_pin]]
+  }
+}
+set slew_nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slew_nets]
+set slew_added 0
+foreach net $slew_nets {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco: [$net getName] has no driving cell"
+  }
+  lassign [$driver getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set command [list insert_buffer -buffer_cell $slew_buffer -net $sta_net_name($net) \
+    -buffer_name eco_slew_r${round}_ -net_name eco_slew_net_r${round}_ -location $location]
+  puts $edits $command
+  puts "eco: $command"
+  set inst [sta::sta_to_db_inst [eval $command]]
+  lappend added $inst
+  set new_cell([$inst getName]) 1
+  lappend touched $net [[$inst findITerm Y] getNet]
+  incr slew_added
+}
+close $edits
+puts "eco: $slew_added slew buffers on [llength $slew_nets] nets"
 
 # Only the new cells move. Every other cell is locked for the legalizer and
 # set back to its own status afterwards.
@@ -301,6 +350,11 @@ foreach item $held_back {
 }
 foreach pin $unfixed {
   puts $report "  not fixed: $pin"
+}
+puts $report [format "  %d pins over the slew target on %d nets, %d given a %s" \
+  [llength [array names eco_slew]] [llength $slew_nets] $slew_added $slew_buffer]
+foreach pin [lsort -unique $unfixed_slew] {
+  puts $report "  slew not fixed (clock, port or unknown pin): $pin"
 }
 puts $report "  $markers router markers, listed in $drc_report"
 close $report

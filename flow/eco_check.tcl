@@ -18,8 +18,8 @@ if {[catch {read_eco_tables $::env(ECO_TABLES) $hold_target} message]} {
 
 set lines {}
 lappend lines "" "$label ($::env(ECO_DATABASE), extracted parasitics)"
-lappend lines [format "  %-6s %-6s %10s %12s %12s %10s %12s %10s" \
-  mode corner endpoints "hold (ps)" "setup (ps)" "hold < 0" "hold < [format %g $hold_target]" "setup < 0"]
+lappend lines [format "  %-6s %-6s %10s %12s %12s %10s %12s %10s %10s" \
+  mode corner endpoints "hold (ps)" "setup (ps)" "hold < 0" "hold < [format %g $hold_target]" "setup < 0" "slew over"]
 set misses 0
 foreach session [lsort -index 0 [dict keys $eco_sessions]] {
   lassign $session mode corner
@@ -32,9 +32,10 @@ foreach session [lsort -index 0 [dict keys $eco_sessions]] {
     }
   }
   set late [expr {$setup < 0 ? "yes" : "no"}]
-  lappend lines [format "  %-6s %-6s %10d %12.1f %12.1f %10d %12d %10s" \
-    $mode $corner $endpoints $hold $setup $negative $below $late]
-  if {$negative > 0 || $setup < 0} {
+  set slew_over [llength [array names eco_slew $mode,$corner,*]]
+  lappend lines [format "  %-6s %-6s %10d %12.1f %12.1f %10d %12d %10s %10d" \
+    $mode $corner $endpoints $hold $setup $negative $below $late $slew_over]
+  if {$negative > 0 || $setup < 0 || $slew_over > 0} {
     incr misses
   }
 }

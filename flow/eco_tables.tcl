@@ -5,12 +5,14 @@
 # Reads the tables that eco_timing.tcl writes, one a mode and corner, into
 # ::eco_hold(CORNER,PIN) and ::eco_setup(CORNER,PIN), the worst over the
 # modes, ::eco_miss(MODE,CORNER,PIN) for hold below the target, and
-# ::eco_stages(CORNER) and ::eco_sessions. Any line it cannot read stops it.
+# ::eco_stages(CORNER) and ::eco_sessions, and ::eco_slew(MODE,CORNER,PIN)
+# for pins over the slew target. Any line it cannot read stops it.
 proc read_eco_tables {paths target} {
   array unset ::eco_hold
   array unset ::eco_setup
   array unset ::eco_miss
   array unset ::eco_stages
+  array unset ::eco_slew
   set ::eco_sessions {}
   foreach path $paths {
     if {![file readable $path]} {
@@ -57,6 +59,12 @@ proc read_eco_tables {paths target} {
           if {$hold < $target} {
             set ::eco_miss($mode,$corner,$pin) $hold
           }
+        }
+        slew {
+          if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+            error "$path:$number: cannot read '$line'"
+          }
+          set ::eco_slew($mode,$corner,[lindex $fields 1]) [lindex $fields 2]
         }
         stage {
           if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {

@@ -7,7 +7,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {INPUT_DB SPEF SDC MODE CORNER OUTPUT PLATFORM_DIR} {
+foreach name {INPUT_DB SPEF SDC MODE CORNER OUTPUT PLATFORM_DIR ECO_SLEW_LIMIT ECO_SLEW_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -129,6 +129,36 @@ if {$endpoints == 0} {
   fail "no constrained endpoint"
 }
 
+# Data slew: every pin whose slew lies within ECO_SLEW_MARGIN of the cells'
+# Liberty limit (ECO_SLEW_LIMIT, 320 ps), at which sign-off judges data
+# slew. The placement estimate misses long nets from weak drivers: in run
+# r16 the enable net of the lane 2 and 3 clock gates (an OAI21x1 driving
+# two ICG enables about 100 um apart) read 331.0 ps at SS in sign-off.
+# A design-wide limit at the target makes the timer list those pins.
+set slew_target [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SLEW_MARGIN)}]
+set_max_transition $slew_target [current_design]
+with_output_to_variable slew_report {
+  report_check_types -max_slew -violators -digits 2 -no_line_splits
+}
+set slew_pins 0
+set slew_worst 0
+foreach line [split $slew_report \n] {
+  set line [string trim $line]
+  if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] ||
+      [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    fail "cannot read the slew report line '$line'"
+  }
+  if {abs($limit - $slew_target) > 0.01} {
+    fail "slew limit of $pin reads $limit, not the target $slew_target (units?)"
+  }
+  puts $table [format "slew\t%s\t%.2f" $pin $slew]
+  incr slew_pins
+  set slew_worst [expr {max($slew_worst, $slew)}]
+}
+
 # Delay cells of earlier rounds, with their early delay from input to input
 # of the next stage (ps), so the fix can relearn the stage delay.
 set stages 0
@@ -170,8 +200,8 @@ file rename -force $::env(OUTPUT).[pid] $::env(OUTPUT)
 # Report
 # -----------------------------------------------------------------------------
 
-puts [format "eco_timing: %s %s, %d endpoints, %d delay stages, worst hold %.1f ps, worst setup %.1f ps" \
-  $mode $corner $endpoints $stages $hold_worst $setup_worst]
+puts [format "eco_timing: %s %s, %d endpoints, %d delay stages, worst hold %.1f ps, worst setup %.1f ps, %d pins over %.0f ps of slew (worst %.1f)" \
+  $mode $corner $endpoints $stages $hold_worst $setup_worst $slew_pins $slew_target $slew_worst]
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -fields {slew cap input_pins} -digits 1

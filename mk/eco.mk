@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.mk -- hold ECO rounds on the routed database
+# eco.mk -- hold and data slew ECO rounds on the routed database
 # =============================================================================
 
 ECO_INPUT            ?= $(FLOW_DIR)/5_2_route.odb
@@ -30,6 +30,13 @@ ECO_DELAY_CELL       ?= BUFx2_ASAP7_75t_R
 ECO_STAGE_SS         ?= 21
 ECO_STAGE_FF         ?= 10.5
 
+# Data slew is judged at the cells' Liberty limit (320 ps, sign-off's
+# limit). A pin within the margin of it gets a strong buffer beside its
+# net's driver, which takes over the net's loads.
+ECO_SLEW_LIMIT       ?= 320
+ECO_SLEW_MARGIN      ?= 10
+ECO_SLEW_BUFFER      ?= BUFx6f_ASAP7_75t_R
+
 # The ECO's detailed routing sweeps the whole die even for a few nets and
 # passed 30 GB on r06 and r07, so it starts only with this much free.
 ECO_ROUTE_FREE_GB    ?= 34
@@ -41,9 +48,10 @@ ECO_CHECK_DIR        ?= $(ECO_DIR)/7_eco_check
 ECO_OPENROAD := openroad -no_init -exit
 
 export ECO_HOLD_TARGET ECO_SETUP_MARGIN ECO_DELAY_CELL ECO_STAGE_SS ECO_STAGE_FF \
-       ECO_MAX_STAGES ECO_ROUTE_ITERATIONS ECO_ROUTE_FREE_GB ECO_MARKER_LIMIT
+       ECO_MAX_STAGES ECO_ROUTE_ITERATIONS ECO_ROUTE_FREE_GB ECO_MARKER_LIMIT \
+       ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SLEW_BUFFER
 
-.PHONY: eco eco-check eco-check-fails eco-markers-fails
+.PHONY: eco eco-check eco-check-fails eco-check-slew-fails eco-markers-fails
 
 eco: $(ECO_OUTPUT)
 
@@ -92,7 +100,7 @@ endef
 
 $(ECO_DIR)/eco.stamp: FORCE
 	@mkdir -p $(ECO_DIR)
-	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_tables.tcl flow/eco_check.tcl flow/eco_markers.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),$(ECO_ROUNDS) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_STAGE_SS) $(ECO_STAGE_FF) $(ECO_MAX_STAGES) $(ECO_ROUTE_ITERATIONS) $(ECO_MARKER_LIMIT) $(ECO_ATTEMPTS))
+	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_tables.tcl flow/eco_check.tcl flow/eco_markers.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),$(ECO_ROUNDS) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_STAGE_SS) $(ECO_STAGE_FF) $(ECO_MAX_STAGES) $(ECO_ROUTE_ITERATIONS) $(ECO_MARKER_LIMIT) $(ECO_ATTEMPTS) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_SLEW_BUFFER))
 
 # Analysis N times the database of round N-1 (the input for N = 1). A round
 # fixes what its analysis found and routes again. The stage ends at the
@@ -146,7 +154,7 @@ eco-check:
 	@echo "# written by mk/eco.mk: analysis of $(ECO_CHECK_DB)" > $(ECO_CHECK_DIR)/eco_check.rpt
 	$(call eco_analysis,$(ECO_CHECK_DB),0,$(ECO_CHECK_DIR),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_CHECK_DIR)/eco_check.rpt)
 	@if ! grep -qx clean $(ECO_CHECK_DIR)/analysis0.status; then \
-	    echo "eco-check: hold or setup misses in $(ECO_CHECK_DB)"; exit 1; \
+	    echo "eco-check: hold, setup or slew misses in $(ECO_CHECK_DB)"; exit 1; \
 	fi
 
 # A copy of the shift constraints with 150 ps of hold uncertainty makes most
@@ -160,9 +168,21 @@ eco-check-fails:
 	    ECO_SHIFT_SDC=$(ECO_CHECK_DIR)-broken/pae_shift_broken.sdc > $(ECO_CHECK_DIR)-broken/eco_check.log 2>&1; then \
 	    echo "eco-check accepted a database timed with 150 ps of hold uncertainty"; exit 1; \
 	fi
-	grep -q "^eco-check: hold or setup misses" $(ECO_CHECK_DIR)-broken/eco_check.log
+	grep -q "^eco-check: hold, setup or slew misses" $(ECO_CHECK_DIR)-broken/eco_check.log
 	awk '$$1 == "shift" && $$6 > 1000 { found = 1 } END { exit !found }' $(ECO_CHECK_DIR)-broken/eco_check.rpt
 	@echo "eco-check rejected the broken constraints as expected"
+
+# A slew limit of 200 ps puts many data pins of any routed database over
+# the target. The target passes only when eco-check rejects it on slew.
+eco-check-slew-fails:
+	@mkdir -p $(ECO_CHECK_DIR)-slew
+	if $(MAKE) --no-print-directory eco-check ECO_CHECK_DIR=$(ECO_CHECK_DIR)-slew \
+	    ECO_SLEW_LIMIT=200 > $(ECO_CHECK_DIR)-slew/eco_check.log 2>&1; then \
+	    echo "eco-check accepted a database judged at 200 ps of slew"; exit 1; \
+	fi
+	grep -q "^eco-check: hold, setup or slew misses" $(ECO_CHECK_DIR)-slew/eco_check.log
+	awk '$$1 == "func" && $$2 == "SS" && $$NF > 0 { found = 1 } END { exit !found }' $(ECO_CHECK_DIR)-slew/eco_check.rpt
+	@echo "eco-check rejected the 200 ps slew limit as expected"
 
 # A copy of the last round's router report with one short added. The target
 # passes only when the marker check rejects it at a limit of the original
