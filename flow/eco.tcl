@@ -341,7 +341,7 @@ foreach session [dict keys $eco_sessions] {
   puts $report [format "  %-6s %-6s %10d %10d" $mode $corner $below $fixed]
 }
 puts $report [format "  %d endpoints below %.1f ps, %d given %d cells of %s" \
-  [llength $pins] $hold_target [llength $plan] [llength $added] $delay_cell]
+  [llength $pins] $hold_target [llength $plan] [expr {[llength $added] - $slew_added}] $delay_cell]
 puts $report [format "  stage delay %.1f ps at SS, %.1f ps at FF" \
   [dict get $stage_delay SS] [dict get $stage_delay FF]]
 foreach item $held_back {
@@ -351,8 +351,12 @@ foreach item $held_back {
 foreach pin $unfixed {
   puts $report "  not fixed: $pin"
 }
+set slew_pins {}
+foreach key [array names eco_slew] {
+  lappend slew_pins [join [lrange [split $key ,] 2 end] ,]
+}
 puts $report [format "  %d pins over the slew target on %d nets, %d given a %s" \
-  [llength [array names eco_slew]] [llength $slew_nets] $slew_added $slew_buffer]
+  [llength [lsort -unique $slew_pins]] [llength $slew_nets] $slew_added $slew_buffer]
 foreach pin [lsort -unique $unfixed_slew] {
   puts $report "  slew not fixed (clock, port or unknown pin): $pin"
 }

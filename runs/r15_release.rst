@@ -23,8 +23,9 @@ The run started at 17:26 (UTC) on 2026-12-22 and reached the final
 database at 19:54 (8,905 s); ``make signoff`` ran until 21:15. The machine
 was shared for most of it: the trials of section 6, a clean-clone CI run
 at low priority and a separate build of the port-buffer change ran beside
-synthesis, placement and detailed routing, which is why those stages took
-about twice their time in run r13 (section 3).
+synthesis, placement and detailed routing, which this record first gave
+as the reason why those stages took about twice their time in run r13;
+for detailed routing run r16 showed otherwise (section 3, correction).
 
 2. Changes against run r14
 ==========================
@@ -83,10 +84,18 @@ Final database, GDS    31          1.0
 
 Detailed routing passed through 19,488, 2,276, 1,415, 45, 6, 6 and 0
 violations (run r14: 18,870, 2,072, 1,329, 17, 3, 3 and 0), in 52.7
-minutes, of which its first two passes took 35.6 minutes (9.2 hours of
-processor time on 12 threads). The ECO's route passed through 684, 106,
-76, 4, 4 and 0 violations. Both took about twice their time in run r14 because of the shared
-machine (section 1).
+minutes and 9.2 hours of processor time on 12 threads, of which its
+first two passes took 35.6 minutes and 6.3 hours. The ECO's route passed through 684, 106,
+76, 4, 4 and 0 violations. Both took about twice their time in run r14,
+which this record first put down to the shared machine (section 1).
+
+Correction, after run r16: run r16 routed the same placement (the placed
+databases have the same checksum) with one tree change on an otherwise
+idle machine, and its detailed routing took 3,441 s and 8.9 hours of
+processor time, against 3,455 s and 9.2 hours here. The shared machine therefore does not explain
+the doubling against runs r13 and r14; the changes of this run (port
+buffers fixed at their pins, pins moved clear of the edge macros) came
+with it, and its cause was not analysed (record r16, section 3).
 
 4. Trees
 ========
