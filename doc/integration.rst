@@ -27,7 +27,9 @@ section 11. The figures below come from run r13, the release run of 1.1
 attempt at release 1.2, moved every port buffer to its pin and the south
 test pins about 5 um east. Its pin positions are those of section 2.1, but
 no views were written from it, so the hand-off LEF still places scan_out,
-test_mode and scan_en as run r13 did (x 80.2 to 85.1 um).
+test_mode and scan_en as run r13 did (x 80.2 to 85.1 um). Run r16 (commit
+0b71ae0), the second attempt, has the same pins and placement as run r15
+and changes only the clock leaves; it also wrote no views.
 
 2. Pins
 =======
@@ -384,8 +386,12 @@ checks stands in the project's pending list with its figure.
   chip load to their clock-to-output. The Liberty model carries this since
   its tables are timed at each load. Run r15 places every port buffer
   within 5 um of wire of its pin, but wrote no views.
-* Run r15 misses the clock slew limit on 20 pins of one leaf (65.152 ps
-  at TT, limit 60) and ends SIGNOFF FAIL, so release 1.2 was not made.
+* Run r15 misses the clock slew limit on 20 pins of three leaves
+  (65.152 ps at TT, limit 60) and ends SIGNOFF FAIL. Run r16 cures the
+  worst leaf but misses the data slew limit on the lane 2 and 3 clock gate
+  enables (331.0 ps at SS, limit 320) and the clock slew on the two other
+  leaves (65.481 ps, 17 pins), so release 1.2 was not made. Its clk_core
+  insertion at SS is 384.3 ps (clk_half 401.9, clk_quarter 392.8 ps).
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run

@@ -318,7 +318,9 @@ the M5 figure of 19.3 Ohm/um, so each buffer level that fans out over the
 clock's area takes 35 to 48 ps at SS.
 
 The tree stage builds the trees with the tree builder. It clusters sinks
-into leaves of at most 45 registers within 30 um, and each SRAM clock pin
+into leaves of at most 45 registers within 30 um, splits each leaf whose
+sinks span more than 25 um, part by part, until every part of four sinks
+or more spans 25 um or less, and each SRAM clock pin
 (25 fF) has a BUFx16f of its own beside it, fed from the trunk net above
 the nearest register leaf. The branches of each clock are brought within
 15 ps of its latest branch, and the divided means are aimed at the clk_core
@@ -338,6 +340,7 @@ r07    short clock generation, clusters of 30 (60 um)   419.6     444.0      431
 r08    clusters of 45 (30 um), BUFx16f SRAM buffers     375.3     384.1      382.7
 r14    as r13, clk_core root buffer at the pin          390.8     393.7      398.1
 r15    as r14, port buffers at their pins               386.0     401.5      395.3
+r16    as r15, loose leaves split until within 25 um    384.3     401.9      392.8
 =====  ===============================================  ========  =========  ===========
 
 The divided clocks meet 420 ps, and the clk_core target of 350 ps is

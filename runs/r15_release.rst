@@ -126,6 +126,12 @@ record are not applicable). The lock check passed.
 * clocks: 20 of 22. The clock slew at TT reads 65.152 ps on 20 of 10,391
   register clock pins (limit 60), all on one leaf of lane 3 (section 9).
   Port skew is at most 37.3 ps on clk_core at SS (limit 50).
+  Correction, after run r16: the 20 pins lie on three leaves, not one:
+  8 on the lane 3 leaf named here (worst 65.152 ps), 5 on
+  ``clknet_leaf_49_u_detector.clk`` (worst 60.711 ps) and 7 on
+  ``clknet_leaf_28_clk_half_regs`` (worst 61.480 ps), read from
+  sign-off's ``timing/func/TT/sta.tsv``. Only the worst pin had been
+  traced to its leaf (record r16, section 7).
 * slack: 36 of 36. Setup +11.8 / +296.9 / +363.7 ps in ``func`` and
   +933.3 / +955.1 / +965.8 ps in ``shift`` at SS / TT / FF; hold +8.3 /
   +7.5 / +4.1 ps in ``func`` and +9.3 / +10.8 / +4.1 ps in ``shift``.

@@ -9,12 +9,12 @@ Run table
 Every run that decided something is listed below, with its record. Timing is
 the worst setup slack at SS in ``func`` mode with ideal clocks and estimated
 placement parasitics. Hold, overflow and DRC are not measured before the
-clock tree and routing, so those columns read "not run". Runs r06 to r15
+clock tree and routing, so those columns read "not run". Runs r06 to r17
 are timed by signoff on extracted parasitics in both modes at SS, TT and
 FF; their hold column gives func at SS. Shift misses hold at the scan_in
 ports by 111.6 ps in r06 and 47.5 ps (FF) in r07, and meets it in r08
-(records r06 to r08), and misses it before the ECO in r09 to r15 and
-meets it after the ECO in r10 to r15.
+(records r06 to r08), and misses it before the ECO in r09 to r17 and
+meets it after the ECO in r10 to r17.
 
 =====  =======  =================  =========================  =========  =======  =========  ========  ==============================
 Run    Commit   Stage reached      WNS (ps) core/half/qtr     TNS (ps)   Hold     Overflow   DRC       Area
@@ -47,6 +47,12 @@ r14    b12102a  GDS, ECO,          +23.6 (all clocks, SS,     0 setup    +27.2  
                 sign-off           extracted)                            func     (global)   markers   buffers, 18 ECO cells
 r15    73e5ad2  GDS, ECO,          +11.8 (all clocks, SS,     0 setup    +8.3     0          0         88,723 cells, 7,000 hold
                 sign-off           extracted)                            func     (global)   markers   buffers, 27 ECO cells
+r16    0b71ae0  GDS, ECO,          +10.5 (all clocks, SS,     0 setup    +5.8     0          0         88,864 cells, 7,121 hold
+                sign-off           extracted)                            func     (global)   markers   buffers, 25 ECO cells
+r17    63537c3  ECO with slew      +10.5 (all clocks, SS,     0 setup    +6.0     not run    0         25 ECO cells and one slew
+                repair on r16's    extracted)                            func                markers   buffer; cells not counted
+                route, part of
+                sign-off
 =====  =======  =================  =========================  =========  =======  =========  ========  ==============================
 
 Records: ``r01_first_synthesis.rst`` (cell count and LANES), ``r02_correlator_multipliers.rst``,
@@ -70,8 +76,14 @@ verdicts, and the clk_core root buffer found 50 um from its pin),
 trees on over run r13's placement: clk_core insertion 390.8 ps, crossing
 arrivals 37.5 ps worst), ``r15_release.rst`` (release attempt of 1.2 from
 an empty build folder with the port buffers at their pins: SIGNOFF FAIL on
-the clock slew of one leaf, 65.2 ps, clk_core insertion 386.0 ps, and the
-trials of a designed clock distribution at the tree stage, not adopted).
+the clock slew of three leaves, 65.2 ps (given as one leaf until run r16), clk_core insertion 386.0 ps, and the
+trials of a designed clock distribution at the tree stage, not adopted),
+``r16_release.rst`` (second release attempt of 1.2 from an empty build
+folder with loose leaves split until within 25 um: the lane 3 leaf
+cured, SIGNOFF FAIL on the data slew of two clock gate enables, 331.0 ps,
+the clock slew of the two other leaves, 65.5 ps, clk_core insertion
+384.3 ps; and run r17, the slew ECO on r16's routed database, with
+sign-off's electrical and slack checks passing).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run r13.
 Run r05 is a development run of the clock-tree and global-route stages on a
 copy of the r03 placement (before the detector's new pipeline); its trees
