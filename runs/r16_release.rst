@@ -259,8 +259,17 @@ about 40 by 50 um). The clk_half leaf is compact (13.8 um), so its slew
 does not come from the span of its sinks. Runs r13 and r14 met the limit
 with the same tree settings (53.8 and 55.5 ps worst), so the rise came
 with run r15's changes, as did the doubling of detailed routing (section
-3); whether the routes of these leaves or their parents grew was not
-analysed.
+3). An OpenSTA session at TT on sign-off's TT extraction of run r16
+gave 17.9 ps at the output of the clk_half leaf's buffer (49.3 ps at its
+input) and 17.5 ps at the detector leaf buffer's output (45.0 ps at its
+input), so the slew grows along the leaf wires, from about 18 ps to 61.6
+and 65.5 ps, not in the buffers or above them. The leaf nets' total
+wire resistance (3,935 Ohm for the clk_half leaf, with 9.0 fF of total
+net capacitance in the SPEF) lies
+within the spread of the other leaves (median 3,464 Ohm, largest 4,902
+Ohm of 315 leaf nets), so the path to the far pins, not the total, would
+have to be compared; that was not done, nor were the routes compared with
+run r14's.
 
 No fix is made. A leaf bound on sinks and span together would split the
 detector leaf but not the clk_half one; fewer sinks per leaf, or the
