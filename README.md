@@ -135,7 +135,7 @@ demonstration (`make sync-load-sim-fails`, 5 cycles), and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an
 empty HOME passed in 34 minutes (2,056 s) at commit edc826d on this
-otherwise idle 15-core machine, in 36 minutes at commit 73e5ad2 at the lowest
+15-core machine, beside a three-minute timing session of two threads, in 36 minutes at commit 73e5ad2 at the lowest
 priority beside run r15 (no figure on an idle machine at that commit), in
 13 minutes (784 s) at commit 4e6aba6 and in 14
 minutes (838 s) at commit a3a4dce, each on this otherwise idle 15-core
