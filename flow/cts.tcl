@@ -422,6 +422,17 @@ dict for {iterm root} $sram_clocks {
 # BUFx24 gave 22.4 ps at its output, and the far sinks, 23 um away, read
 # 66.4 ps at TT after 21.0 ps of wire delay (16.6 fF of leaf wire).
 set split_span [expr {25 * $dbu}]
+# A leaf of more than 30 sinks is split in two as well. In run r16 every
+# leaf that broke the clock slew limit had 45 sinks (65.5 and 61.6 ps at TT
+# on sign-off's parasitics, limit 60): its buffer's output read about
+# 18 ps, and the routed path to its far pins had 1,657 to 1,825 ohm
+# against about 1,100 on leaves that read near 41 ps, with 45 pins of
+# load behind it. Of run r16's 173 routed leaves of 40 to 45 sinks, 4 read
+# over 50 ps (worst 65.5); of its 83 leaves of 15 to 23 sinks, none did
+# (worst 43.3). The builder's buffer is a BUFx12 here, and the parts keep
+# it, so two parts load their parent with about what the one BUFx24 of a
+# full leaf did (see the upsizing below).
+set split_sinks 30
 set leaf_split_count 0
 # Each part is split again until every part spans 25 um or less: in run
 # r15 one split left 22 sinks of a 70.7 um leaf over 9.1 by 44.6 um, whose
@@ -453,7 +464,8 @@ while {[llength $split_queue] > 0} {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $split_span} {
+  set full [expr {[llength $sinks] > $split_sinks}]
+  if {max($width, $height) <= $split_span && !$full} {
     continue
   }
   set axis [expr {$height > $width ? 2 : 1}]
@@ -486,6 +498,15 @@ while {[llength $split_queue] > 0} {
     $iterm disconnect
     $iterm connect $new_net
   }
+  # The buffer that keeps the other part moves to that part's centre.
+  set kept [expr {$moved eq $high ? $low : $high}]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $kept {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  [$driver getInst] setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
   puts [format "cts: %s spans %.1f by %.1f um; %d of its %d sinks moved to clock_split_%d" \
     [$net getName] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
     [llength $moved] [llength $sinks] $leaf_split_count]
