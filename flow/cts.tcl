@@ -875,7 +875,133 @@ foreach row [sram_clock_rows] {
   }
 }
 estimate_parasitics -placement
-puts $sram_report "\nAfter $sram_delays delay stages"
+
+# An SRAM whose clock arrives more than the tolerance after the registers of
+# other clocks that reach its inputs, and whose read data reaches none,
+# cannot be helped by delay stages ahead of it. In run r18 the lane 3 work
+# banks sat +44.0 and +45.5 ps after their two clk_core launch registers on
+# placement estimates, and the pairs from the clk_core reset synchronizer
+# read +54.1 and +51.0 ps at SS on sign-off's extraction (crossing target
+# 50 ps). Feeding such an SRAM from one level up its tree was tried on run
+# r18's placement and loaded the upper net with the SRAM's long wire, which
+# made every register below it later. Each launch register of such an SRAM
+# gets delay stages on its own clock pin instead, as many (up to two) as
+# bring lowest the largest arrival difference to all its partners in other
+# clocks: the registers and SRAMs that it reaches (capture minus launch) and
+# the registers that reach it.
+proc clock_pin_of {cell} {
+  foreach name {CLK clk} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc crossing_partners {cell own_clocks} {
+  set clock_pin [clock_pin_of $cell]
+  set own [sram_arrival $clock_pin]
+  set differences {}
+  set outputs [get_pins -of_objects $cell -filter "direction==output"]
+  foreach endpoint [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set pin [clock_pin_of [get_cells -of_objects $endpoint]]
+    if {$pin eq ""} {
+      continue
+    }
+    set clocks [sram_pin_clocks $pin]
+    if {[llength $clocks] == 1 && $clocks ne $own_clocks} {
+      dict set differences capture:[get_full_name $pin] [expr {[sram_arrival $pin] - $own}]
+    }
+  }
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_full_name $pin] ne [get_full_name $clock_pin]} {
+      lappend inputs $pin
+    }
+  }
+  foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set pin [clock_pin_of [get_cells -of_objects $start]]
+    if {$pin eq ""} {
+      continue
+    }
+    set clocks [sram_pin_clocks $pin]
+    if {[llength $clocks] == 1 && $clocks ne $own_clocks} {
+      dict set differences launch:[get_full_name $pin] [expr {$own - [sram_arrival $pin]}]
+    }
+  }
+  return $differences
+}
+
+set launch_delays 0
+set launch_cells [dict create]
+foreach row [sram_clock_rows] {
+  lassign $row buffer sram clock arrival capture_mean capture_latest captures launch_mean launches
+  if {$captures > 0 || $launches == 0 || $arrival - $launch_mean <= 20.0} {
+    continue
+  }
+  set inputs {}
+  foreach pin [get_pins $sram/*] {
+    if {[get_property $pin direction] eq "input" && [get_name $pin] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $start]
+    set pin [clock_pin_of $cell]
+    if {$pin ne "" && [sram_pin_clocks $pin] ne $clock && [llength [sram_pin_clocks $pin]] == 1} {
+      dict lappend launch_cells [get_full_name $cell] $buffer
+    }
+  }
+}
+dict for {name buffers} $launch_cells {
+  set buffers [lsort -unique $buffers]
+  set cell [get_cells $name]
+  set own_clocks [sram_pin_clocks [clock_pin_of $cell]]
+  set partners    [crossing_partners $cell $own_clocks]
+  set differences [dict values $partners]
+  set kinds       [dict keys $partners]
+  set best_stages 0
+  set best_worst ""
+  for {set stages 0} {$stages <= 2} {incr stages} {
+    set worst 0.0
+    foreach kind $kinds difference $differences {
+      set shift [expr {$stages * $stage_delay}]
+      set moved [expr {[string match capture:* $kind] ? $difference - $shift : $difference + $shift}]
+      set worst [expr {max($worst, abs($moved))}]
+    }
+    if {$stages == 0} {
+      set start_worst $worst
+    }
+    if {$best_worst eq "" || $worst < $best_worst - 1e-3} {
+      set best_worst $worst
+      set best_stages $stages
+    }
+  }
+  if {$start_worst <= 20.0 || $best_stages == 0} {
+    puts $sram_report [format "  %s (launches into the SRAMs of %s): largest difference %.1f ps over %d partners, left alone" \
+      $name [join $buffers ", "] $start_worst [llength $differences]]
+    continue
+  }
+  set inst  [sta::sta_to_db_inst $cell]
+  set iterm [$inst findITerm [get_name [clock_pin_of $cell]]]
+  add_delay [$iterm getNet] [list $iterm] $best_stages
+  incr launch_delays $best_stages
+  puts $sram_report [format "  %s (launches into the SRAMs of %s): +%d delay stages on its clock pin, largest difference %.1f to %.1f ps over %d partners" \
+    $name [join $buffers ", "] $best_stages $start_worst $best_worst [llength $differences]]
+}
+estimate_parasitics -placement
+
+puts $sram_report "\nAfter $sram_delays delay stages and $launch_delays on launch registers"
 puts $sram_report [sram_clock_header]
 foreach row [sram_clock_rows] {
   puts $sram_report [sram_clock_line $row]
