@@ -53,6 +53,8 @@ r17    63537c3  ECO with slew      +10.5 (all clocks, SS,     0 setup    +6.0   
                 repair on r16's    extracted)                            func                markers   buffer; cells not counted
                 route, part of
                 sign-off
+r18    1315bfe  GDS, ECO,          +16.6 (all clocks, SS,     0 setup    +6.6     0          0         89,743 cells, 7,829 hold
+                sign-off           extracted)                            func     (global)   markers   buffers, 25 ECO cells
 =====  =======  =================  =========================  =========  =======  =========  ========  ==============================
 
 Records: ``r01_first_synthesis.rst`` (cell count and LANES), ``r02_correlator_multipliers.rst``,
@@ -83,7 +85,12 @@ folder with loose leaves split until within 25 um: the lane 3 leaf
 cured, SIGNOFF FAIL on the data slew of two clock gate enables, 331.0 ps,
 the clock slew of the two other leaves, 65.5 ps, clk_core insertion
 384.3 ps; and run r17, the slew ECO on r16's routed database, with
-sign-off's electrical and slack checks passing).
+sign-off's electrical and slack checks passing), ``r18_release.rst``
+(third release attempt of 1.2 from an empty build folder with every leaf
+of more than 30 sinks split: SIGNOFF OPEN with only the ``tool:`` rows,
+clock slew 29.7 ps, data slew 284.4 ps; own checks miss the crossing
+target on two pairs, +54.1 ps, and clk_core insertion, 388.5 ps; the
+crossing fix tried at the tree stage).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run r13.
 Run r05 is a development run of the clock-tree and global-route stages on a
 copy of the r03 placement (before the detector's new pipeline); its trees

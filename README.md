@@ -66,9 +66,22 @@ ECO now also repairs data slew on sign-off's extraction (commit
 63537c3); run r17 applied it to run r16's routed database, where
 sign-off's electrical and slack checks then passed, but no build from an
 empty folder has it yet. Release 1.2 is therefore still not made, and no
-tag was set (record `runs/r16_release.rst`). The committed deliverables
-(crossing report, phase result, hand-off views, picture,
-`runs/signoff.csv`) stay those of the release run r13.
+tag was set (record `runs/r16_release.rst`).
+
+Run r18, the third attempt, built commit 1315bfe from a clean clone with
+an empty build folder; its tree stage also splits every leaf of more than
+30 sinks. Its sign-off run ends **SIGNOFF OPEN** with only the three
+`tool:` rows open, the first such build from an empty folder since run
+r13: the clock slew is 29.7 ps worst at TT (limit 60) and the data slew
+284.4 ps at SS (limit 320). Eight of ten own checks pass; the clock check
+fails on clk_core insertion (388.5 ps at SS), and the crossing check on
+two pairs at SS, the clk_core reset synchronizer to the lane 3 work banks
+(+54.1 and +51.0 ps against 50 ps). The tree stage now puts a delay stage
+on the clock pin of such an SRAM's launch registers (commit b3e49a0, tried
+at the tree stage on run r18's placement: worst pair -32.9 ps at SS). No
+release was made from run r18 (record `runs/r18_release.rst`). The
+committed deliverables (crossing report, phase result, hand-off views,
+picture, `runs/signoff.csv`) stay those of the release run r13.
 
 ## Targets and measured results
 
@@ -77,41 +90,44 @@ columns come from `make signoff THREADS=12 ECO_THREADS=12` (signoff 1.6d,
 extracted parasitics) and the project's own checks inside it on the final
 database, each in a clean clone whose build folder began empty. Run r13
 built commit 9974488, release 1.1 (run r12, commit 6cb12b2, the same flow,
-gave the same figures). Run r15 built commit 73e5ad2, with the port
-buffers at their pins. Run r16 built commit 0b71ae0, which splits loose
-clock leaves until every part spans 25 um or less. Run r17 (commit
-63537c3) ran only the hold and slew ECO on run r16's routed database and
-a part of sign-off (record r16, section 8). Run r14 (b12102a, the
-clk_core root buffer at its pin, built from the trees on over run r13's
-placement) is in `runs/r14_closure.rst`.
+gave the same figures). Run r16 built commit 0b71ae0, with the port
+buffers at their pins (since run r15, commit 73e5ad2, whose figures are in
+`runs/r15_release.rst`) and loose clock leaves split until every part
+spans 25 um or less. Run r18 built commit 1315bfe, which also splits every
+leaf of more than 30 sinks and builds the data slew repair of the hold
+ECO; its sign-off ran at commit 2d6acb4, which changes only the pending
+list. Run r17 (commit 63537c3) ran only the hold and slew ECO on run r16's
+routed database and a part of sign-off (record r16, section 8). Run r14
+(b12102a, the clk_core root buffer at its pin, built from the trees on
+over run r13's placement) is in `runs/r14_closure.rst`.
 
-| Target | Limit | r13, 9974488 (release 1.1) | r15, 73e5ad2 | r16, 0b71ae0 |
+| Target | Limit | r13, 9974488 (release 1.1) | r16, 0b71ae0 | r18, 1315bfe |
 | --- | --- | --- | --- | --- |
 | Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | 2,997 | 2,997 |
 | Bench runs | all pass | 16 of 16 items | 16 of 16 items | 16 of 16 items |
 | Line and branch coverage | 90% | 97.96% lines, 96.71% branches | 97.96% lines, 96.71% branches | 97.96% lines, 96.71% branches |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 88,373 placed (6,642 hold buffers, 23 ECO delay cells) | 88,723 placed (7,000 hold buffers, 27 ECO delay cells) | 88,864 placed (7,121 hold buffers, 25 ECO delay cells) |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 88,373 placed (6,642 hold buffers, 23 ECO delay cells) | 88,864 placed (7,121 hold buffers, 25 ECO delay cells) | 89,743 placed (7,829 hold buffers, 25 ECO delay cells) |
 | Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | 40,956 um2 | 40,956 um2 |
-| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | +11.8 / +296.9 / +363.7 ps | +10.5 / +282.3 / +350.8 ps |
-| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | +933.3 / +955.1 / +965.8 ps | +931.9 / +953.9 / +965.3 ps |
-| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | +8.3 / +7.5 / +4.1 ps | +5.8 / +6.7 / +4.3 ps |
-| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | +9.3 / +10.8 / +4.1 ps | +9.5 / +8.6 / +4.3 ps |
-| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | **65.152 ps worst, 20 of 10,391 pins over (three leaves)** | **65.481 ps worst, 17 of 10,391 pins over (two leaves)** |
+| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | +10.5 / +282.3 / +350.8 ps | +16.6 / +270.3 / +345.9 ps |
+| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | +931.9 / +953.9 / +965.3 ps | +932.2 / +954.3 / +965.5 ps |
+| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | +5.8 / +6.7 / +4.3 ps | +6.6 / +12.0 / +3.8 ps |
+| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | +9.5 / +8.6 / +4.3 ps | +18.2 / +14.7 / +3.8 ps |
+| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | **65.481 ps worst, 17 of 10,391 pins over (two leaves)** | 29.716 ps worst, 0 of 10,391 pins over |
 | RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, the other 5 rest on 64 random runs of 20,000 cycles | pass | pass |
-| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | 311.8 ps worst at SS, 0 pins over | **331.0 ps worst at SS, 3 pins over (the lane 2 and 3 clock gate enables); run r17: 0 over** |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | 37.3 ps at SS on clk_core (passes at 50 ps) | 36.0 ps worst (passes at 50 ps) |
+| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | **331.0 ps worst at SS, 3 pins over (the lane 2 and 3 clock gate enables); run r17: 0 over** | 284.4 ps worst at SS, 0 pins over |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | 36.0 ps worst (passes at 50 ps) | 36.8 ps worst (passes at 50 ps) |
 | Port buffer wire, pin to buffer (own check) | 5 um | not checked | 1.67 um worst (south edge), 0 over | 1.67 um worst (south edge), 0 over |
 | Routing markers, shorts, opens | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
 | DRC (flow deck, windows) | no marker outside the stock rules | 0 | 0 | 0 |
 | LVS (metal trace) | clean | clean | clean | clean |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | SS 386.0 / 401.5 / 395.3 ps (clk_core open); FF 279.2 / 285.8 / 251.3 ps | SS 384.3 / 401.9 / 392.8 ps (clk_core open); FF 277.4 / 286.0 / 249.1 ps |
-| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | func SS 69.4 / 60.9 / 23.1 ps; shift 69.4 ps at SS and 68.5 ps at FF | func SS 67.6 / 61.8 / 22.7 ps; shift 67.6 ps at SS and 66.8 ps at FF |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | SS 43.2 ps, FF 36.0 ps worst; 0 pairs over | SS 47.1 ps, FF 36.5 ps worst; 0 pairs over |
-| SLVT share (own check) | 28% of cells | 6.98% of logic cells | 6.95% of logic cells | 6.96% of logic cells |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | SS 384.3 / 401.9 / 392.8 ps (clk_core open); FF 277.4 / 286.0 / 249.1 ps | SS 388.5 / 407.1 / 392.9 ps (clk_core open); FF 281.2 / 289.5 / 246.6 ps |
+| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | func SS 67.6 / 61.8 / 22.7 ps; shift 67.6 ps at SS and 66.8 ps at FF | func SS 66.6 / 62.6 / 16.6 ps; shift 66.6 ps at SS and 66.5 ps at FF |
+| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | SS 47.1 ps, FF 36.5 ps worst; 0 pairs over | **SS 54.1 ps worst, 2 pairs over (the clk_core reset synchronizer to the lane 3 work banks)**; FF 43.9 ps, 0 over |
+| SLVT share (own check) | 28% of cells | 6.98% of logic cells | 6.96% of logic cells | 7.13% of logic cells |
 | Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | the same | the same |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | 43.6 mW: logic 9.1 mW, SRAM estimates 34.5 mW | 43.6 mW: logic 9.1 mW, SRAM estimates 34.5 mW |
-| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | VDD 6.68 mV (0.95%), VSS 5.73 mV (0.82%) | VDD 6.54 mV (0.93%), VSS 5.67 mV (0.81%) |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | 43.6 mW: logic 9.1 mW, SRAM estimates 34.5 mW | 43.7 mW: logic 9.2 mW, SRAM estimates 34.5 mW |
+| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | VDD 6.54 mV (0.93%), VSS 5.67 mV (0.81%) | VDD 6.92 mV (0.99%), VSS 5.72 mV (0.82%) |
 
 Runs r11 (e31dc67, from an empty build folder; 3 crossing pairs over at
 FF, -51.0 ps) and r12 (6cb12b2, on run r11's placement) are recorded in
@@ -186,7 +202,12 @@ round 2,305 s (35.0 GB). Run r16 took 11,210 s: detailed routing 3,441 s
 routing against run r13 came with run r15's changes and not with the
 shared machine (cause not analysed), and the ECO round 4,083 s in two
 tries, the first stopped by DRT-1231 on two untouched pins (record r16,
-section 3). The ECO's route cannot be bounded to the changed region
+section 3). Run r18 took 5,823 s on an idle machine: synthesis 220 s,
+global placement 558 s, detailed routing 1,855 s (33.9 GB, five passes
+against eight in run r16; why was not analysed) and the ECO round 2,290 s
+in two tries, the first again stopped by DRT-1231 on an untouched pin;
+`make signoff` then took 2,623 s (record r18, section 3). The ECO's route
+cannot be bounded to the changed region
 (record r15, section 8). Run one `make` at a time in a
 build folder: the content stamps are rewritten by every make, and two side
 by side raced on them in run r10 (run record r10, section 1).
@@ -331,6 +352,12 @@ in runs r07 and r08).
   63537c3); `make eco-check-slew-fails` shows its check rejecting a
   routed database judged at 200 ps. Run r17 on run r16's routed
   database: 0 pins over, sign-off's electrical and slack checks pass.
+- Clock slew and data slew (run r18, from an empty build folder): every
+  leaf of more than 30 sinks is split in two (commit 1315bfe), so no leaf
+  holds more than 26 sinks and the worst register clock pin reads 29.7 ps
+  at TT (65.5 ps in run r16); the data slew repair of the hold ECO is
+  built, and the worst data pin reads 284.4 ps at SS. Run r18's sign-off
+  ends SIGNOFF OPEN with only the three `tool:` rows.
 - `make scan-shift` reads `build/flow/final.odb` by default. Its old
   default, `build/flow/3_place.odb`, gave a netlist that stops in
   Verilator ('Assigning to input/const variable' on scan_en, scan_in and
@@ -342,48 +369,45 @@ in runs r07 and r08).
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off runs of r11 to r14 end SIGNOFF OPEN; runs r15 and r16 ended
-SIGNOFF FAIL, r15 on the clock slew and r16 on the data slew, whose rows
-were added after each run.
+the sign-off runs of r11 to r14 and r18 end SIGNOFF OPEN; runs r15 and
+r16 ended SIGNOFF FAIL, r15 on the clock slew and r16 on the data slew,
+whose rows were added after each run and removed before run r18's
+sign-off, which has neither miss.
 
-- Release 1.2 is not made (runs r15 and r16; section "Status" above). The
-  latest release is 1.1 (run r13), whose root buffer stands 50 um east of
-  the clk_core pin and whose result_data buffers stand far from their
-  pins.
-- Data slew (sign-off electrical): 331.0 ps at SS on the lane 2 and 3
-  clock gate enables in run r16 (limit 320). The slew ECO that repairs it
-  (commit 63537c3) passed on run r16's routed database (run r17) but has
-  not been built from an empty build folder.
-- Clock slew (sign-off clocks): 65.481 ps at TT on 17 pins in run r16,
-  10 on a detector leaf (45 sinks over 7.8 by 24.0 um) and 7 on a
-  clk_half leaf (45 sinks over 9.0 by 13.8 um), both within the split
-  bound and both over the limit since run r15 (60.7 and 61.5 ps then).
-  No fix is made; runs r13 and r14 met the limit with the same tree
-  settings, and what changed in the routes was not analysed.
-- Clock insertion (own check): clk_core reaches 384.3 ps at SS in run
-  r16 (limit 350 ps; 386.0 ps in r15, 396.9 ps in release 1.1) after nine
+- Release 1.2 is not made (runs r15, r16 and r18; section "Status"
+  above). The latest release is 1.1 (run r13), whose root buffer stands
+  50 um east of the clk_core pin and whose result_data buffers stand far
+  from their pins.
+- Crossing arrivals (own check): run r18 has two pairs over 50 ps at SS,
+  the clk_core reset synchronizer to the lane 3 work banks (+54.1 and
+  +51.0 ps). The fix (commit b3e49a0, a delay stage on the clock pins of
+  the two launch registers) was tried at the tree stage on run r18's
+  placement but not yet built from an empty build folder (record r18,
+  section 7).
+- Clock insertion (own check): clk_core reaches 388.5 ps at SS in run
+  r18 (limit 350 ps; 384.3 ps in r16, 396.9 ps in release 1.1) after ten
   tree designs (best r08, 375.3 ps). Its leaves must arrive with clk_half,
-  whose root buffer sits 111.9 ps after the pin and whose tree takes
-  259.0 ps from there to its mean register at SS (run r16, `make
-  clock-levels`; specification, section 4.4). The designed distribution of the trials shortened clk_half
+  whose root buffer sits 112.9 ps after the pin and whose tree takes
+  260.6 ps from there to its mean register at SS (run r18, `make
+  clock-levels` on the ECO's extraction; specification, section 4.4). The designed distribution of the trials shortened clk_half
   by 26 to 29 ps on estimates but failed the crossing target, the skew or
   the clock slew (review rows D1 to D5), and is not adopted.
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, retried on the r13 to r16
+  shared edge. Every gatesim run fails, retried on the r13 to r18
   netlists, and power and IR cannot run the workload. `make netlist-sim`
   stands in for gatesim (48 of 48), `make power-estimate` and `make
   ir-drop` for the other two.
 - Worst setup at SS fell from +23.6 ps (r14) to +11.8 ps (r15) and
-  +10.5 ps (r16); not analysed further.
+  +10.5 ps (r16), and was +16.6 ps in r18; not analysed further.
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
   (analysis in the commit of 8551db4).
 - The ECO's detailed routing sweeps the whole die even for a few nets
   (2,305 s and 35.0 GB for 27 delay cells in run r15; two tries of 1,927
-  and 2,156 s in run r16); the router has no
+  and 2,156 s in run r16, of 1,119 and 1,171 s in run r18); the router has no
   option that bounds it to a region (record r15, section 8).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
