@@ -320,9 +320,14 @@ clock's area takes 35 to 48 ps at SS.
 The tree stage builds the trees with the tree builder. It clusters sinks
 into leaves of at most 45 registers within 30 um, splits each leaf whose
 sinks span more than 25 um, part by part, until every part of four sinks
-or more spans 25 um or less, and each SRAM clock pin
-(25 fF) has a BUFx16f of its own beside it, fed from the trunk net above
-the nearest register leaf. The branches of each clock are brought within
+or more spans 25 um or less, splits every leaf of more than 30 sinks in
+two on BUFx12 buffers at the centroids of their parts, and each SRAM clock
+pin (25 fF) has a BUFx16f of its own beside it, fed from the trunk net
+above the nearest register leaf. An SRAM that its clock reaches more than
+20 ps after the registers of other clocks that launch into it, and whose
+read data reaches no other clock, gets up to two delay stages on the clock
+pins of those launch registers, as many as bring lowest their largest
+arrival difference to all their partners in other clocks. The branches of each clock are brought within
 15 ps of its latest branch, and the divided means are aimed at the clk_core
 mean within 15 ps, with delay stages at the root of whichever clock is
 early. The bypass legs match the dividers within a few picoseconds before
@@ -341,6 +346,7 @@ r08    clusters of 45 (30 um), BUFx16f SRAM buffers     375.3     384.1      382
 r14    as r13, clk_core root buffer at the pin          390.8     393.7      398.1
 r15    as r14, port buffers at their pins               386.0     401.5      395.3
 r16    as r15, loose leaves split until within 25 um    384.3     401.9      392.8
+r18    as r16, leaves of more than 30 sinks split       388.5     407.1      392.9
 =====  ===============================================  ========  =========  ===========
 
 The divided clocks meet 420 ps, and the clk_core target of 350 ps is
