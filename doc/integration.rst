@@ -20,16 +20,13 @@ M8 and M9 carry power only. Ports, registers and behaviour are given in the
 interface specification, and sizes, clocking and floorplan in the design
 specification.
 
-The block is not signed off: release 1.1 is tagged with the open items of
-section 11. The figures below come from run r13, the release run of 1.1
-(commit 9974488, built from an empty build folder), whose views are in
-``handoff``, unless another run is named. Run r15 (commit 73e5ad2), the
-attempt at release 1.2, moved every port buffer to its pin and the south
-test pins about 5 um east. Its pin positions are those of section 2.1, but
-no views were written from it, so the hand-off LEF still places scan_out,
-test_mode and scan_en as run r13 did (x 80.2 to 85.1 um). Run r16 (commit
-0b71ae0), the second attempt, has the same pins and placement as run r15
-and changes only the clock leaves; it also wrote no views.
+The block is not signed off: release 1.2 is tagged with the open items of
+section 11. The figures below come from run r19, the release run of 1.2
+(commit b3e49a0, built from an empty build folder), whose views are in
+``handoff``, unless another run is named. Against release 1.1 (run r13),
+every port buffer stands at its pin, the south test pins sit about 5 um
+east (since run r15), and the clock leaves, the SRAM launch registers'
+clocks and the data slew repair changed (section 3.3).
 
 2. Pins
 =======
@@ -39,13 +36,13 @@ and changes only the clock leaves; it also wrote no views.
 
 The 759 signal pins lie on the four die edges, on M4 at the east and west
 and on M5 at the north and south. They are listed below with their
-positions in run r15, measured from the die origin at the lower left. Each
+positions in run r19 (the same as in runs r15 to r18), measured from the die origin at the lower left. Each
 pin but clk_core and clk_ring has a port buffer in the row beside it,
 within 5 um of wire (design specification, section 7.3), and no pin faces
 a macro that stands on a core edge.
 
 =====  =====  ===========================================  =====  =====================
-Side   Layer  Pins                                         Count  Position (r15, um)
+Side   Layer  Pins                                         Count  Position (r19, um)
 =====  =====  ===========================================  =====  =====================
 West   M4     rx_data[383:0], rx_valid                     385    y 16.0 to 126.6
 North  M5     grant_valid, grant_onu, grant_start,         58     x 57.8 to 74.2
@@ -119,24 +116,84 @@ clocked by clk_core.
 
 The chip balances its own registers on these ports against the block's
 clock latency. The figures below were measured by the clock check on the
-final database of run r13 with sign-off's extracted parasitics, as late
+final database of run r19 with sign-off's extracted parasitics, as late
 arrivals with the 5% derate, from the clock pin to the register and SRAM
 clock pins (ps).
 
 ===========  ============  ============  ============  ============
 Clock        SS mean       SS latest     FF mean       FF latest
 ===========  ============  ============  ============  ============
-clk_core     361.6         396.9         247.2         278.8
-clk_half     369.8         401.5         244.9         277.6
-clk_quarter  391.9         405.8         242.1         254.9
-clk_ring     68.7          72.2          44.3          47.4
+clk_core     361.3         386.6         243.5         278.9
+clk_half     374.9         407.1         251.5         290.0
+clk_quarter  386.3         396.2         239.5         249.5
+clk_ring     69.5          74.3          45.4          50.2
 ===========  ============  ============  ============  ============
 
 In ``shift`` the three core-derived trees form one clock whose leaves
-spread from 328.9 to 396.9 ps at SS and from 217.4 to 278.8 ps at FF (run
-r13). The divided clocks meet the specification's 420 ps at SS, and
-clk_core misses its 350 ps by 46.9 ps. The Liberty model of a signed-off
-run will carry the latency that the chip must use.
+spread from 322.0 to 387.6 ps at SS and from 215.1 to 280.1 ps at FF (run r19). The
+divided clocks meet the specification's 420 ps at SS, and clk_core misses
+its 350 ps by 36.6 ps. The Liberty models in ``handoff`` carry the
+latency that the chip must use.
+
+3.3 Clock distribution as built
+-------------------------------
+
+The clock distribution of run r19 is built by the flow's tree stage
+(``flow/cts.tcl``) in the order below; the arrivals per level are those of
+``make clock-levels`` on run r19's final database and sign-off's
+extraction (SS, late, with the derate, ps).
+
+* Generation. clk_core enters on M5 at the north edge and drives, at the
+  pin, the clk_core root buffer (BUFx16f) and a generation buffer
+  (BUFx12f) that clocks the three divider flops and the bypass legs. Each
+  divided clock leaves its bypass mux (AO22x2) into a root buffer beside
+  it (BUFx24 for clk_half, BUFx16f for clk_quarter).
+  The clock edge reaches the input of the clk_half root buffer at 113.0
+  ps and that of the clk_quarter root buffer at 112.7 ps (the clk_core
+  root buffer's at 10.7 ps).
+* Trees. The tree builder builds one tree per clock root and per clock
+  gate, with leaves of at most 45 registers within 30 um. The tree stage
+  then splits every leaf whose sinks span more than 25 um until each part
+  spans 25 um or less, and every leaf of more than 30 sinks in two, so no
+  leaf drives more than 26 registers in run r19; leaf buffers are BUFx12,
+  and branch drivers whose slew is high are upsized to BUFx24. The four
+  lane clock gates of the correlator and the detector's gate stand inside
+  their trees as taps (the clk_half taps, the four lane gates, at 252.0 ps mean; the
+  detector's gate on clk_core at 188.5 ps).
+* SRAMs. Each SRAM clock pin has a BUFx16f of its own beside it, fed from
+  the net above its nearest register leaf. Three capture banks take one
+  delay stage each, so that they arrive with the clk_half registers that
+  their read data reaches; two clk_core registers that launch into the
+  correlator's SRAMs (the clk_core reset synchronizer and the detector's
+  burst request) take one delay stage each on their own clock pins.
+* Balance. The branches of each clock are brought within 15 ps of its
+  latest branch, the clk_core root is padded by three delay stages and
+  the clk_quarter root by five delay stages and one more root buffer, so
+  that the three core-derived means meet within 15 ps at SS and FF
+  (placement estimates).
+
+Arrivals at the input pins of each level (SS, late, with the derate,
+mean / latest, ps):
+
+=============================  ===============  ===============  ===============
+Level                          clk_core         clk_half         clk_quarter
+=============================  ===============  ===============  ===============
+Root buffer                    10.7             113.0            112.7
+Clock gate taps                188.5 (1 gate)   252.0 / 262.4    none
+Delay stages                   220.8 / 354.2    none             195.6 / 258.1
+SRAM clock buffers             334.2 / 339.9    337.3 / 350.7    352.4
+Registers                      361.3 / 386.6    374.9 / 407.1    386.3 / 396.2
+SRAM clock pins                370.0 / 383.1    374.7 / 390.9    386.9
+=============================  ===============  ===============  ===============
+
+The delay stages of clk_core are the three at its root, the two on the launch
+registers' clock pins and the three capture banks' SRAM delay stages.
+
+The clk_core registers must arrive with the clk_half ones: in ``shift`` the
+three trees form one clock with an 80 ps skew limit, and every crossing
+pair of two core-derived clocks must lie within 50 ps (the crossing report
+beside these notes). This padding is what puts the latest clk_core leaf
+over the specification's 350 ps.
 
 4. Sync pulse and resets
 ========================
@@ -202,9 +259,9 @@ disagree after a shift.
 The design is full scan, with 16 chains that start at scan_in[i] and end at
 scan_out[i]. ``shift`` holds test_mode and scan_en high and runs clk_core
 and clk_ring at 100 MHz. Chains 0 to 14 shift on clk_core and chain 15 on
-clk_ring. scan_en also opens every clock gate. The chains of run r13 are
+clk_ring. scan_en also opens every clock gate. The chains of run r19 are
 listed below, as its scan shift check read them from the final database
-(the same lengths as in runs r10 to r12).
+(the same lengths as in runs r10 to r18).
 
 =======  ======================  =====================  ===========
 Chains   Logic (clock in func)   Flip-flops per chain   Flip-flops
@@ -282,16 +339,16 @@ and 2.5 mW for each of the 3 fakeram_256x64, 34.5 mW in all. The design
 specification (section 10) estimates about 42 mW for the whole block, about
 60 mA. Sign-off's power and IR checks cannot run, because they simulate
 the final netlist without delays and the workload then fails at start-up.
-The project's own estimates take their place. On run r13 the workload
-draws 43.5 mW at TT (9.0 mW of logic with its own activity, 34.5 mW of
+The project's own estimates take their place. On run r19 the workload
+draws 43.7 mW at TT (9.2 mW of logic with its own activity, 34.5 mW of
 SRAM estimates), and the static drop from the 8 M9 pins of each rail is
-4.75 mV (0.68%) on VDD and 4.43 mV (0.63%) on VSS.
+6.77 mV (0.97%) on VDD and 5.74 mV (0.82%) on VSS.
 
 8. SRAMs
 ========
 
 The block holds 21 SRAMs of the kit's example macros in three columns.
-They are listed below with the x position of each column in runs r07 to r13
+They are listed below with the x position of each column in runs r07 to r19
 (the floorplan stages have not changed since run r07), where
 each column stands on the south core edge with 2.16 um between stacked
 macros (abutted in run r06).
@@ -361,7 +418,7 @@ Target                                    Writes
 
 The crossing report and the phase simulation result are kept in ``doc``
 beside these notes, each written by its generator and naming its run, both
-from run r13. The hand-off's small views of run r13 (LEF, Liberty, SDC and
+from run r19. The hand-off's small views of run r19 (LEF, Liberty, SDC and
 the manifest) are committed in ``handoff``.
 
 11. Open items
@@ -370,29 +427,14 @@ the manifest) are committed in ``handoff``.
 The items below stand open for integration. Every miss of the sign-off
 checks stands in the project's pending list with its figure.
 
-* The block is not signed off. On run r13 sign-off ends SIGNOFF OPEN:
+* The block is not signed off. On run r19 sign-off ends SIGNOFF OPEN:
   every check passes but gatesim, power and IR drop, which cannot run (see
-  section 7.2). Release 1.0 (run r10) also missed the clock slew limit on
-  10 pins; runs r11 to r13 meet it (53.8 ps worst at TT in r13).
-* The clk_core insertion at SS is 396.9 ps against the specification's
-  350 ps (section 3.2). Run r14, after the release, places the clk_core
-  root buffer at the pin (release 1.1 has it 50 um east of the pin) and
-  reaches 390.8 ps; its views are not in ``handoff``, and the figures of
-  section 3.2 stay those of release 1.1. The chip must balance against the figures of
-  section 3.2, or the Liberty models' clock arcs, and not against the
-  limit.
-* In release 1.1 (run r13) the result_data output buffers sit about
-  3.6 kOhm of wire from their pins, which adds about 30 ps per 10 fF of
-  chip load to their clock-to-output. The Liberty model carries this since
-  its tables are timed at each load. Run r15 places every port buffer
-  within 5 um of wire of its pin, but wrote no views.
-* Run r15 misses the clock slew limit on 20 pins of three leaves
-  (65.152 ps at TT, limit 60) and ends SIGNOFF FAIL. Run r16 cures the
-  worst leaf but misses the data slew limit on the lane 2 and 3 clock gate
-  enables (331.0 ps at SS, limit 320) and the clock slew on the two other
-  leaves (65.481 ps, 17 pins), so release 1.2 was not made. Its clk_core
-  insertion at SS is 384.3 ps (clk_half 401.9, clk_quarter 392.8 ps).
+  section 7.2).
+* The clk_core insertion at SS is 386.6 ps against the specification's
+  350 ps (sections 3.2 and 3.3). The chip must balance against the
+  figures of section 3.2, or the Liberty models' clock arcs, and not
+  against the limit.
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run
-  r13 (the divider phase simulation result beside these notes).
+  r19 (the divider phase simulation result beside these notes).

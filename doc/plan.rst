@@ -347,6 +347,7 @@ r14    as r13, clk_core root buffer at the pin          390.8     393.7      398
 r15    as r14, port buffers at their pins               386.0     401.5      395.3
 r16    as r15, loose leaves split until within 25 um    384.3     401.9      392.8
 r18    as r16, leaves of more than 30 sinks split       388.5     407.1      392.9
+r19    as r18, delay on late SRAMs' launch registers    386.6     407.1      396.2
 =====  ===============================================  ========  =========  ===========
 
 The divided clocks meet 420 ps, and the clk_core target of 350 ps is

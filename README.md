@@ -11,26 +11,36 @@ clocks (clk_core, clk_half, clk_quarter, clk_ring).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run r13 (commit 9974488, the same
-bytes as run r12's picture): signal wires on M2 (light blue) to M7
-(violet), the M6 supply straps in red, and the three SRAM columns in grey,
-their macros 2.16 um apart, with the ingress strip at the west edge and
-the logic of the detector and correlator between the columns.
+The picture is the routed design of run r19 (commit b3e49a0, release
+1.2): signal wires on M2 (light blue) to M7 (violet), the M6 supply straps
+in red, and the three SRAM columns in grey, their macros 2.16 um apart,
+with the ingress strip at the west edge and the logic of the detector and
+correlator between the columns.
 
-**Status: not signed off. Release 1.1 is tagged (v1.1, commit 9974488)
-with open items.** Run r13 built commit 9974488 from a clean clone with an
+**Status: not signed off. Release 1.2 is tagged (v1.2, commit b3e49a0)
+with open items.** Run r19 built commit b3e49a0 from a clean clone with an
 empty build folder and ran `make signoff`: the sign-off run ends
 **SIGNOFF OPEN**, 25 checks pass, and only gatesim, power and IR drop
 fail, on their `tool:` rows. `signoff run signoff/pae.toml --release` on
 the same build ends **SIGNOFF FAIL** (26 pass; gatesim, power and ir
-fail), since the release bars allow nothing open. Setup and hold are met
-in both modes at SS, TT and FF; the clock slew (53.8 ps worst at TT),
-routing, DRC, LVS, the RTL comparison and the crossing structure pass. Of
-the nine own checks, eight pass inside `make signoff`; the clock check
-fails on the clk_core insertion delay alone (396.9 ps against 350 ps at
-SS). The run record is `runs/r13_release.rst`, and release 1.1 is
-described in `doc/release-1.1.rst`. Release 1.0 (v1.0, commit a61ca4e,
-run r10) is described in `doc/release-1.0.rst`.
+fail), since the release bars allow nothing
+open. Setup and hold are met in both modes at SS, TT and FF (worst setup
++20.2 ps at SS), the clock slew (30.2 ps worst at TT), the data slew
+(290.3 ps at SS), routing, DRC, LVS, the RTL comparison and the crossing
+structure pass. Of the ten own checks, nine pass inside `make signoff`,
+the crossing arrivals among them (46.3 ps worst at SS against 50 ps);
+the clock check fails on the clk_core insertion delay alone (386.6 ps
+against 350 ps at SS), which eleven tree designs have missed (pending
+list and `runs/r19_release.rst`, section 9). The run record is
+`runs/r19_release.rst`, and release 1.2 is described in
+`doc/release-1.2.rst`. Releases 1.1 (v1.1, commit 9974488, run r13) and
+1.0 (v1.0, commit a61ca4e, run r10) are described in `doc/release-1.1.rst`
+and `doc/release-1.0.rst`.
+
+Release 1.1 (run r13) ended SIGNOFF OPEN on the same three `tool:` rows,
+with the clk_core root buffer 50 um east of its pin, the result_data
+buffers about 3.6 kOhm of wire from their pins and clk_core insertion at
+396.9 ps (record `runs/r13_release.rst`).
 
 After the release, run r14 built commit b12102a, which puts the clk_core
 root buffer at the clk_core pin (the tree stage had placed it 50 um east
@@ -79,9 +89,7 @@ two pairs at SS, the clk_core reset synchronizer to the lane 3 work banks
 (+54.1 and +51.0 ps against 50 ps). The tree stage now puts a delay stage
 on the clock pin of such an SRAM's launch registers (commit b3e49a0, tried
 at the tree stage on run r18's placement: worst pair -32.9 ps at SS). No
-release was made from run r18 (record `runs/r18_release.rst`). The
-committed deliverables (crossing report, phase result, hand-off views,
-picture, `runs/signoff.csv`) stay those of the release run r13.
+release was made from run r18 (record `runs/r18_release.rst`). Run r19 (the release run of 1.2, above) builds that fix.
 
 ## Targets and measured results
 
@@ -90,44 +98,44 @@ columns come from `make signoff THREADS=12 ECO_THREADS=12` (signoff 1.6d,
 extracted parasitics) and the project's own checks inside it on the final
 database, each in a clean clone whose build folder began empty. Run r13
 built commit 9974488, release 1.1 (run r12, commit 6cb12b2, the same flow,
-gave the same figures). Run r16 built commit 0b71ae0, with the port
-buffers at their pins (since run r15, commit 73e5ad2, whose figures are in
-`runs/r15_release.rst`) and loose clock leaves split until every part
-spans 25 um or less. Run r18 built commit 1315bfe, which also splits every
-leaf of more than 30 sinks and builds the data slew repair of the hold
-ECO; its sign-off ran at commit 2d6acb4, which changes only the pending
-list. Run r17 (commit 63537c3) ran only the hold and slew ECO on run r16's
+gave the same figures). Run r18 built commit 1315bfe, with the port
+buffers at their pins (since run r15, commit 73e5ad2), loose clock leaves
+split until every part spans 25 um or less (since run r16, commit 0b71ae0;
+the figures of runs r15 and r16 are in their records), and every leaf of more than 30 sinks split, with the data slew repair of the
+hold ECO; its sign-off ran at commit 2d6acb4, which changes only the
+pending list. Run r19 built commit b3e49a0, release 1.2, which adds delay
+stages on the clock pins of the launch registers of late SRAMs. Run r17 (commit 63537c3) ran only the hold and slew ECO on run r16's
 routed database and a part of sign-off (record r16, section 8). Run r14
 (b12102a, the clk_core root buffer at its pin, built from the trees on
 over run r13's placement) is in `runs/r14_closure.rst`.
 
-| Target | Limit | r13, 9974488 (release 1.1) | r16, 0b71ae0 | r18, 1315bfe |
+| Target | Limit | r13, 9974488 (release 1.1) | r18, 1315bfe | r19, b3e49a0 (release 1.2) |
 | --- | --- | --- | --- | --- |
 | Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | 2,997 | 2,997 |
 | Bench runs | all pass | 16 of 16 items | 16 of 16 items | 16 of 16 items |
 | Line and branch coverage | 90% | 97.96% lines, 96.71% branches | 97.96% lines, 96.71% branches | 97.96% lines, 96.71% branches |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 88,373 placed (6,642 hold buffers, 23 ECO delay cells) | 88,864 placed (7,121 hold buffers, 25 ECO delay cells) | 89,743 placed (7,829 hold buffers, 25 ECO delay cells) |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 88,373 placed (6,642 hold buffers, 23 ECO delay cells) | 89,743 placed (7,829 hold buffers, 25 ECO delay cells) | 89,720 placed (7,801 hold buffers, 28 ECO delay cells) |
 | Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | 40,956 um2 | 40,956 um2 |
-| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | +10.5 / +282.3 / +350.8 ps | +16.6 / +270.3 / +345.9 ps |
-| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | +931.9 / +953.9 / +965.3 ps | +932.2 / +954.3 / +965.5 ps |
-| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | +5.8 / +6.7 / +4.3 ps | +6.6 / +12.0 / +3.8 ps |
-| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | +9.5 / +8.6 / +4.3 ps | +18.2 / +14.7 / +3.8 ps |
-| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | **65.481 ps worst, 17 of 10,391 pins over (two leaves)** | 29.716 ps worst, 0 of 10,391 pins over |
+| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | +16.6 / +270.3 / +345.9 ps | +20.2 / +276.6 / +349.5 ps |
+| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | +932.2 / +954.3 / +965.5 ps | +932.0 / +954.3 / +965.6 ps |
+| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | +6.6 / +12.0 / +3.8 ps | +10.9 / +9.5 / +4.1 ps |
+| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | +18.2 / +14.7 / +3.8 ps | +14.9 / +11.6 / +4.1 ps |
+| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | 29.716 ps worst, 0 of 10,391 pins over | 30.164 ps worst, 0 of 10,391 pins over |
 | RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, the other 5 rest on 64 random runs of 20,000 cycles | pass | pass |
-| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | **331.0 ps worst at SS, 3 pins over (the lane 2 and 3 clock gate enables); run r17: 0 over** | 284.4 ps worst at SS, 0 pins over |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | 36.0 ps worst (passes at 50 ps) | 36.8 ps worst (passes at 50 ps) |
+| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | 284.4 ps worst at SS, 0 pins over | 290.3 ps worst at SS, 0 pins over |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | 36.8 ps worst (passes at 50 ps) | 34.5 ps worst (passes at 50 ps) |
 | Port buffer wire, pin to buffer (own check) | 5 um | not checked | 1.67 um worst (south edge), 0 over | 1.67 um worst (south edge), 0 over |
 | Routing markers, shorts, opens | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
 | DRC (flow deck, windows) | no marker outside the stock rules | 0 | 0 | 0 |
 | LVS (metal trace) | clean | clean | clean | clean |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | SS 384.3 / 401.9 / 392.8 ps (clk_core open); FF 277.4 / 286.0 / 249.1 ps | SS 388.5 / 407.1 / 392.9 ps (clk_core open); FF 281.2 / 289.5 / 246.6 ps |
-| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | func SS 67.6 / 61.8 / 22.7 ps; shift 67.6 ps at SS and 66.8 ps at FF | func SS 66.6 / 62.6 / 16.6 ps; shift 66.6 ps at SS and 66.5 ps at FF |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | SS 47.1 ps, FF 36.5 ps worst; 0 pairs over | **SS 54.1 ps worst, 2 pairs over (the clk_core reset synchronizer to the lane 3 work banks)**; FF 43.9 ps, 0 over |
-| SLVT share (own check) | 28% of cells | 6.98% of logic cells | 6.96% of logic cells | 7.13% of logic cells |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | SS 388.5 / 407.1 / 392.9 ps (clk_core open); FF 281.2 / 289.5 / 246.6 ps | SS 386.6 / 407.1 / 396.2 ps (clk_core open); FF 278.9 / 290.0 / 249.5 ps |
+| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | func SS 66.6 / 62.6 / 16.6 ps; shift 66.6 ps at SS and 66.5 ps at FF | func SS 64.5 / 62.1 / 19.0 ps; shift 65.6 ps at SS and 65.0 ps at FF |
+| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | **SS 54.1 ps worst, 2 pairs over (the clk_core reset synchronizer to the lane 3 work banks)**; FF 43.9 ps, 0 over | SS 46.3 ps, FF 33.9 ps worst; 0 pairs over |
+| SLVT share (own check) | 28% of cells | 6.98% of logic cells | 7.13% of logic cells | 7.13% of logic cells |
 | Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | the same | the same |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | 43.6 mW: logic 9.1 mW, SRAM estimates 34.5 mW | 43.7 mW: logic 9.2 mW, SRAM estimates 34.5 mW |
-| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | VDD 6.54 mV (0.93%), VSS 5.67 mV (0.81%) | VDD 6.92 mV (0.99%), VSS 5.72 mV (0.82%) |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | 43.7 mW: logic 9.2 mW, SRAM estimates 34.5 mW | 43.7 mW: logic 9.2 mW, SRAM estimates 34.5 mW |
+| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | VDD 6.92 mV (0.99%), VSS 5.72 mV (0.82%) | VDD 6.77 mV (0.97%), VSS 5.74 mV (0.82%) |
 
 Runs r11 (e31dc67, from an empty build folder; 3 crossing pairs over at
 FF, -51.0 ps) and r12 (6cb12b2, on run r11's placement) are recorded in
@@ -206,8 +214,11 @@ section 3). Run r18 took 5,823 s on an idle machine: synthesis 220 s,
 global placement 558 s, detailed routing 1,855 s (33.9 GB, five passes
 against eight in run r16; why was not analysed) and the ECO round 2,290 s
 in two tries, the first again stopped by DRT-1231 on an untouched pin;
-`make signoff` then took 2,623 s (record r18, section 3). The ECO's route
-cannot be bounded to the changed region
+`make signoff` then took 2,623 s (record r18, section 3). Run r19, the
+release run of 1.2, took 5,663 s to the final database (detailed routing
+1,806 s, 34.0 GB; the ECO round 2,108 s in two tries, stopped once by
+DRT-1231 on the same untouched pin) and 2,186 s for `make signoff`
+(record r19, section 3). The ECO's route cannot be bounded to the changed region
 (record r15, section 8). Run one `make` at a time in a
 build folder: the content stamps are rewritten by every make, and two side
 by side raced on them in run r10 (run record r10, section 1).
@@ -219,6 +230,26 @@ phase-doc` (the divider phase at every reset release, on the RTL and the
 final netlist, `doc/phase_simulation.rst`) and `make handoff` (GDS, LEF,
 Liberty at SS, TT and FF, netlists, SPEF, SDC, DEF and a manifest, with
 `handoff-check-lef` and `handoff-check-liberty`).
+
+## Release 1.2
+
+Tag v1.2 is commit b3e49a0, the commit of run r19 (record
+`runs/r19_release.rst`), built from a clean clone with an empty build
+folder. Its verdicts are:
+
+| Command | Verdict | Time |
+|---|---|---|
+| `make final THREADS=12 ECO_THREADS=12` | final database, GDS | 5,663 s |
+| `make signoff THREADS=12 ECO_THREADS=12` (signoff run inside it; own checks) | SIGNOFF OPEN: 25 pass; gatesim, power and ir open on their `tool:` rows. Own checks 9 of 10 pass; clock-check fails (clk_core insertion) | 2,186 s |
+| `signoff run signoff/pae.toml --release -j 6` | SIGNOFF FAIL: 26 pass; gatesim, power and ir fail (the release bars allow no open row) | 1,267 s, beside the hand-off |
+| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks); Liberty check pass on 2,454 arcs at SS, TT and FF | 367 s, 1 s and 646 s |
+
+The release holds the RTL, bench, constraints, flow and sign-off
+configuration of b3e49a0 and, committed after it from run r19, the
+crossing report (`doc/crossing_report.rst`, `doc/crossings.tsv`), the
+phase simulation result (`doc/phase_simulation.rst`), the hand-off's small
+views (`handoff/`), the layout picture, `runs/signoff.csv` and the run
+record. What it contains and what it does not is in `doc/release-1.2.rst`.
 
 ## Release 1.1
 
@@ -287,7 +318,7 @@ in runs r07 and r08).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages (with `cts_designed.tcl` and `clock_top.tcl`, the trial tree stage of `make clock-trial`, which the flow does not use), the own checks, reports and pictures |
 | `signoff/` | locked limits, sign-off configuration, open items |
-| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r13 (generated; release 1.1; release 1.0 holds those of run r10) |
+| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r19 (generated; release 1.2; releases 1.1 and 1.0 hold those of runs r13 and r10) |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
 
 ## Closed
@@ -321,8 +352,17 @@ in runs r07 and r08).
   ps worst), power and IR drop stand-ins; the same in run r14 (37.5 ps
   worst crossing arrival).
 - The crossing report, the phase simulation result and the hand-off's
-  small views of run r13, committed as generated files; release 1.1 (run
-  r13) and release 1.0 (run r10) are tagged.
+  small views of run r19, committed as generated files; release 1.2 (run
+  r19), release 1.1 (run r13) and release 1.0 (run r10) are tagged.
+- Release 1.2 (run r19, commit b3e49a0, from an empty build folder):
+  sign-off SIGNOFF OPEN with only the three `tool:` rows, and every own
+  check but the clk_core insertion passes, the crossing arrivals (46.3 ps
+  worst at SS) and the port buffer wire (1.67 um) included.
+- Crossing arrivals of the SRAMs' launch registers: an SRAM that its clock
+  reaches more than 20 ps after the registers of other clocks that launch
+  into it gets delay stages on those registers' clock pins (commit
+  b3e49a0); run r18's two reset synchronizer pairs (+54.1 ps) read +39.1
+  ps worst for the clk_core to clk_half pairs in run r19.
 - The clk_core root buffer stands at the clk_core pin (commit b12102a,
   run r14): the tree stage's SRAM clock loop had reused the pin's position
   names, which put it 50 um east of the pin since the first tree stage.
@@ -357,7 +397,8 @@ in runs r07 and r08).
   holds more than 26 sinks and the worst register clock pin reads 29.7 ps
   at TT (65.5 ps in run r16); the data slew repair of the hold ECO is
   built, and the worst data pin reads 284.4 ps at SS. Run r18's sign-off
-  ends SIGNOFF OPEN with only the three `tool:` rows.
+  ends SIGNOFF OPEN with only the three `tool:` rows; run r19 repeats it
+  (30.2 ps and 290.3 ps).
 - `make scan-shift` reads `build/flow/final.odb` by default. Its old
   default, `build/flow/3_place.odb`, gave a netlist that stops in
   Verilator ('Assigning to input/const variable' on scan_en, scan_in and
@@ -369,45 +410,44 @@ in runs r07 and r08).
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off runs of r11 to r14 and r18 end SIGNOFF OPEN; runs r15 and
-r16 ended SIGNOFF FAIL, r15 on the clock slew and r16 on the data slew,
+the sign-off runs of r11 to r14, r18 and r19 end SIGNOFF OPEN; runs r15
+and r16 ended SIGNOFF FAIL, r15 on the clock slew and r16 on the data slew,
 whose rows were added after each run and removed before run r18's
 sign-off, which has neither miss.
 
-- Release 1.2 is not made (runs r15, r16 and r18; section "Status"
-  above). The latest release is 1.1 (run r13), whose root buffer stands
-  50 um east of the clk_core pin and whose result_data buffers stand far
-  from their pins.
-- Crossing arrivals (own check): run r18 has two pairs over 50 ps at SS,
-  the clk_core reset synchronizer to the lane 3 work banks (+54.1 and
-  +51.0 ps). The fix (commit b3e49a0, a delay stage on the clock pins of
-  the two launch registers) was tried at the tree stage on run r18's
-  placement but not yet built from an empty build folder (record r18,
-  section 7).
-- Clock insertion (own check): clk_core reaches 388.5 ps at SS in run
-  r18 (limit 350 ps; 384.3 ps in r16, 396.9 ps in release 1.1) after ten
-  tree designs (best r08, 375.3 ps). Its leaves must arrive with clk_half,
-  whose root buffer sits 112.9 ps after the pin and whose tree takes
-  260.6 ps from there to its mean register at SS (run r18, `make
-  clock-levels` on the ECO's extraction; specification, section 4.4). The designed distribution of the trials shortened clk_half
+- Clock insertion (own check): clk_core reaches 386.6 ps at SS in run
+  r19, release 1.2 (limit 350 ps; 388.5 ps in r18, 396.9 ps in release
+  1.1) after eleven tree designs (best r08, 375.3 ps). Its leaves must
+  arrive with clk_half, whose root buffer sits 113.0 ps after the pin and
+  whose tree takes 261.9 ps from there to its mean register at SS (run
+  r19, `make clock-levels`; specification, section 4.4; integration
+  notes, section 3.3). The designed distribution of the trials shortened clk_half
   by 26 to 29 ps on estimates but failed the crossing target, the skew or
   the clock slew (review rows D1 to D5), and is not adopted.
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, retried on the r13 to r18
+  shared edge. Every gatesim run fails, retried on the r13 to r19
   netlists, and power and IR cannot run the workload. `make netlist-sim`
   stands in for gatesim (48 of 48), `make power-estimate` and `make
   ir-drop` for the other two.
 - Worst setup at SS fell from +23.6 ps (r14) to +11.8 ps (r15) and
-  +10.5 ps (r16), and was +16.6 ps in r18; not analysed further.
+  +10.5 ps (r16), and was +16.6 ps in r18 and +20.2 ps in r19; not
+  analysed further.
+- The crossing target holds with 3.7 ps to spare at SS in run r19 (the
+  clk_quarter reset synchronizer to `u_result_port.arm_ack_seen`, -46.3
+  ps; -43.2 ps in r18).
 - Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
   reset_core test catches a wrong abort tag that the old bench passed,
   but none of the five changes an output for any legal input
   (analysis in the commit of 8551db4).
 - The ECO's detailed routing sweeps the whole die even for a few nets
   (2,305 s and 35.0 GB for 27 delay cells in run r15; two tries of 1,927
-  and 2,156 s in run r16, of 1,119 and 1,171 s in run r18); the router has no
-  option that bounds it to a region (record r15, section 8).
+  and 2,156 s in run r16, of 1,119 and 1,171 s in run r18, of 1,077 and
+  1,031 s in run r19); the router has no option that bounds it to a
+  region (record r15, section 8). In runs r16, r18 and r19 the first try
+  stopped with DRT-1231 on the same untouched pin (the SE pin of
+  `u_correlator.g_lane[2].u_lane.lo_1[16]`), which costs one try of about
+  18 minutes a build; the flow lists such a pin only after a failed try.
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.

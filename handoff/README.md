@@ -161,18 +161,18 @@ The error therefore grows with the pin wire. At SS on r06 it is 0.3 ps for
 derate that the chip puts on every arc, and it rejects long unbuffered
 pin wires.
 
-## 6. Results on run r13
+## 6. Results on run r19
 
-The committed LEF, Liberty, SDC and manifest are those of run r13, the
-release run of 1.1 (tag v1.1, commit 9974488, built from an empty build
+The committed LEF, Liberty, SDC and manifest are those of run r19, the
+release run of 1.2 (tag v1.2, commit b3e49a0, built from an empty build
 folder), written by `make handoff` from its final database and sign-off's
-extraction. Release 1.0 (tag v1.0, commit a61ca4e) carried the views of
-run r10. The LEF and the SDC of runs r11 to r13 are the same bytes as
-r10's; the Liberty models of runs r12 and r13 are the same bytes, and
-their manifests differ only in the GDS and SPEF checksums. The block is
-not signed off (see the README's open items), so the models carry the
-timing of a design with open items. Both checks passed on them, with the
-same reports as on run r12.
+extraction. Release 1.1 (tag v1.1, commit 9974488) carried the views of
+run r13 and release 1.0 (tag v1.0, commit a61ca4e) those of run r10.
+Against run r13 the port buffers stand at their pins (within 1.67 um of
+wire), the south test pins sit about 5 um east, and the clock tree
+changed (integration notes, section 3.3). The block is not signed off
+(see the README's open items), so the models carry the timing of a design
+with open items. Both checks passed on them.
 
 The abstract passed its check with 761 pins (east M4 145, north M5 195,
 south M5 34, west M4 385), 775 pin shapes and 861 kept tracks. The timing
@@ -182,14 +182,13 @@ model and flat netlist are listed below (ps).
 | Check | SS | TT | FF |
 |---|---|---|---|
 | Setup and hold, input arcs, largest difference | 0.01 | 0.01 | 0.01 |
-| Clock-to-output, worst difference | -0.37 (`result_data[8]`) | -0.23 (`result_data[5]`) | -0.11 (`result_data[3]`) |
-| Earliest clock-to-output before the latest | 25.25 | 18.63 | 14.51 |
+| Clock-to-output, worst difference | -0.04 (`ring_out_data[11]`) | -0.04 (`ring_out_data[12]`) | -0.04 (`ring_out_data[53]`, `grant_ready`) |
+| Earliest clock-to-output before the latest | 27.33 (`result_data[7]`) | 20.11 (`result_data[11]`) | 15.90 (`result_data[11]`) |
 | Arcs over the limit | 0 | 0 | 0 |
 
 The run times on this machine, beside the release sign-off run of run
-r13, were 345 s for `make handoff` (one thread a model, 1.37 GB), 1 s for
-`make handoff-check-lef` and 543 s for `make handoff-check-liberty` (1.03
-GB).
+r19, were 367 s for `make handoff` (one thread a model, 1.37 GB), 1 s for
+`make handoff-check-lef` and 646 s for `make handoff-check-liberty`.
 
 On run r06, before the flow buffered its ports, 20 to 24 `result_data`
 arcs a corner missed the clock-to-output limit by up to 30 ps (its
