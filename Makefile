@@ -310,7 +310,8 @@ own-checks-early own-checks-late:
 
 # The test command. The function checks (bench, coverage, mutants) and the
 # divider load simulation run beside the flow when make is given -j.
-ci: ci-function ci-model ci-early check-floorplan-fails sync-load-sim sync-load-sim-fails
+ci: ci-function ci-model ci-early check-floorplan-fails sync-load-sim sync-load-sim-fails \
+    release-summary-fails
 
 ci-function:
 	signoff run signoff/pae.toml --only lock,design,bench,coverage,mutants \

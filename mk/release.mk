@@ -49,7 +49,7 @@ release:
 	done
 	rm -rf $(RELEASE_OUT)
 	@mkdir -p $(RELEASE_OUT)
-	git describe --always --dirty > $(RELEASE_OUT)/commit.txt
+	git describe --always --dirty > $(RELEASE_OUT)/commit.txt 2> /dev/null || echo "not recorded" > $(RELEASE_OUT)/commit.txt
 	@step() { \
 	    local name=$$1 status=0 start=$$(date +%s); shift; \
 	    echo "release: $$name started $$(date -u +%T)"; \
@@ -81,8 +81,8 @@ RELEASE_SUMMARY_RUN = RELEASE_DIR=$(RELEASE_OUT) RELEASE_RUN="$(RUN)" RELEASE_ST
 release-summary:
 	$(RELEASE_SUMMARY_RUN)
 
-# The committed logs of a release whose steps all pass must give a passing
-# summary. A copy with a failed LEF check, a crossing report and a phase
+# The step logs in tests/cases/release, in which every step passes, must
+# give a passing summary. A copy with a failed LEF check, a crossing report and a phase
 # result that fail with exit 0, a picture step without its result line and
 # no hold buffer step must fail, with each of those rows marked.
 release-summary-fails:
