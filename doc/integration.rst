@@ -414,6 +414,11 @@ Target                                    Writes
                                           in ``doc``, from the final database and the SPEF folder
 ``make phase-doc NETLIST=N PHASE_RUN=R``  the divider phase simulation result in ``doc``, on the
                                           RTL and the final netlist N of run R
+``make release RUN=R``                    the three targets above, the checks of the LEF and
+                                          Liberty views, the routed picture, the clock levels
+                                          and the hold buffer count, beside a sign-off run with
+                                          the release bars in ``build/signoff-release``, with
+                                          the result of each step in ``build/release/steps.txt``
 ========================================  ========================================================
 
 The crossing report and the phase simulation result are kept in ``doc``

@@ -155,7 +155,8 @@ synthesis through global placement and scan stitching with its failure checks
 supply), the floorplan check and its failing demonstration, the divider
 load simulation on the RTL (`make sync-load-sim`, a loading sync pulse 16
 to 19 cycles after the last core-derived reset assertion) and its failing
-demonstration (`make sync-load-sim-fails`, 5 cycles), and
+demonstration (`make sync-load-sim-fails`, 5 cycles), the release
+summary's failing demonstration (`make release-summary-fails`), and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an
 empty HOME passed in 34 minutes (2,056 s) at commit edc826d on this
@@ -226,10 +227,91 @@ by side raced on them in run r10 (run record r10, section 1).
 The deliverables of the requirements are written from the final database:
 `make crossing-doc CROSSING_RUN=NAME` (every crossing path with its slack
 at SS and FF, `doc/crossings.tsv` and `doc/crossing_report.rst`), `make
-phase-doc` (the divider phase at every reset release, on the RTL and the
-final netlist, `doc/phase_simulation.rst`) and `make handoff` (GDS, LEF,
-Liberty at SS, TT and FF, netlists, SPEF, SDC, DEF and a manifest, with
-`handoff-check-lef` and `handoff-check-liberty`).
+phase-doc NETLIST=build/flow/final.v PHASE_RUN=NAME` (the divider phase at
+every reset release, on the RTL and the final netlist,
+`doc/phase_simulation.rst`; without NETLIST only the RTL is simulated) and
+`make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC,
+DEF and a manifest, with `handoff-check-lef` and `handoff-check-liberty`).
+`make release` runs them all, as described below.
+
+## Making a release
+
+    make release RUN=r20
+
+A release is made on a build that `make final` and `make signoff` have
+finished, and the target builds nothing. It stops with a message when the
+final database, netlist, GDS or DEF, the sign-off SPEF of a corner, or the
+record of `make signoff` (`build/signoff/pae/report.json` and
+`build/own_checks.txt`) is missing, and when the final database is newer
+than that record. RUN names the run and is required. It is given to the
+two steps that name their run in the documents they write.
+
+The steps are listed below in the order in which they start. The sign-off
+run with the release bars starts first and runs beside the others, as in
+runs r13 and r19. It writes to `build/signoff-release`, because every
+sign-off run empties its folder and the other steps read the extraction
+of `make signoff` in `build/signoff/pae`. The other steps run one make at
+a time. The picture's step holds the final database as it stands (`-o`),
+since the picture's rule would otherwise remake the flow's stages after an
+edit to their scripts.
+
+| Step | Command | Committed files that it rewrites |
+|---|---|---|
+| release-signoff | `signoff run signoff/pae.toml --release -j 6 --out build/signoff-release` | none |
+| handoff | `make handoff THREADS=3` | `handoff/pae.lef`, `handoff/pae_func_SS.lib`, `_TT`, `_FF`, `handoff/pae_func.sdc`, `handoff/pae_shift.sdc`, `handoff/manifest.txt` |
+| handoff-check-lef | `make handoff-check-lef` | none |
+| handoff-check-liberty | `make handoff-check-liberty` | none |
+| crossing-doc | `make crossing-doc CROSSING_RUN=RUN` | `doc/crossing_report.rst`, `doc/crossings.tsv` |
+| phase-doc | `make phase-doc NETLIST=build/flow/final.v PHASE_RUN=RUN` | `doc/phase_simulation.rst` |
+| layout-png-routed | `make layout-png-routed` | `runs/routed.png` |
+| clock-levels | `make clock-levels` | none |
+| hold-buffers | `make hold-buffers` | none |
+
+Every step runs even when an earlier one fails. Each writes its output to
+`build/release/STEP.log`, and `build/release/steps.txt` gives for each step
+its command, exit status, time in seconds, verdict and the result line read
+from its output (for example `SIGNOFF FAIL ...`, `LEF PASS`, `CROSSING
+PASS, 3018 pairs listed`). A step also fails when its output holds no
+result line, when the crossing report or the phase result fails (both
+targets exit 0 then, having written the document), and when the phase
+result leaves out the netlist. The target prints the table and fails if
+any step failed. While the `tool:` rows stand in the pending list, the
+release sign-off run ends SIGNOFF FAIL, so `make release` exits non-zero.
+Nothing else is copied into the repository: the run record, release
+notes, README figures and `runs/signoff.csv` (written by `make signoff`)
+are not written by the target, and the rewritten files are committed from
+the run only after `build/release/steps.txt` has been read.
+
+`make release-summary-fails`, part of the test command, reads the step
+logs in `tests/cases/release`, in which every step passes, and then a copy
+with a failed LEF check, a failing crossing report and a phase result
+without the netlist (both with exit 0), a picture step without its result
+line and no hold buffer step. It passes only when the first summary passes
+and the second fails on exactly those five steps.
+
+`make release RUN=rtest` was run once at commit b8606e3 on a copy of run
+r19's build folder. It took
+1,536 s (25.6 minutes), and the sign-off run, which ran beside the
+hand-off and the next four steps, 1,097 s. Its summary (commands
+shortened):
+
+| Step | Exit | Time (s) | Result |
+|---|---|---|---|
+| release-signoff | 1 | 1,097 | SIGNOFF FAIL pae (not signed off): 26 passed; failed: gatesim, power, ir; not applicable: frozen, antenna, rebuilt, levels, faults |
+| handoff | 0 | 337 | 13 views in the manifest |
+| handoff-check-lef | 0 | 1 | LEF PASS |
+| handoff-check-liberty | 0 | 531 | LIBERTY PASS 2454 arcs at SS, TT and FF |
+| crossing-doc | 0 | 179 | CROSSING PASS, 3018 pairs listed |
+| phase-doc | 0 | 89 | PHASE PASS on the RTL and the netlist, every run in the same phase |
+| layout-png-routed | 0 | 9 | layout_png: wrote runs/routed.png |
+| clock-levels | 0 | 78 | latest register at SS: clk_core 386.6, clk_half 407.1, clk_quarter 396.2 ps; at FF: 278.9, 290.0, 249.5 ps |
+| hold-buffers | 0 | 311 | 7801 hold buffers feeding 5178 pins |
+
+The target exited non-zero on the release sign-off run alone, with the
+same verdict as release 1.2. The hand-off views and the picture came out
+byte for byte equal to the committed ones of run r19, and the crossing
+report and phase result differed only in the run name and commit, so
+nothing from this run was committed.
 
 ## Release 1.2
 
@@ -314,9 +396,9 @@ in runs r07 and r08).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, the SRAM models, and the four-state, phase, divider load and scan shift benches |
 | `model/` | bit-exact reference model, case generator and its self-checks |
-| `tests/cases/` | stimulus and expected results written by `model/gen_cases.py` |
+| `tests/cases/` | stimulus and expected results written by `model/gen_cases.py`, and in `release/` the step logs of `make release-summary-fails` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages (with `cts_designed.tcl` and `clock_top.tcl`, the trial tree stage of `make clock-trial`, which the flow does not use), the own checks, reports and pictures |
+| `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages (with `cts_designed.tcl` and `clock_top.tcl`, the trial tree stage of `make clock-trial`, which the flow does not use), the own checks, reports, pictures and the release steps |
 | `signoff/` | locked limits, sign-off configuration, open items |
 | `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r19 (generated; release 1.2; releases 1.1 and 1.0 hold those of runs r13 and r10) |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
