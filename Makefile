@@ -311,7 +311,7 @@ own-checks-early own-checks-late:
 # The test command. The function checks (bench, coverage, mutants) and the
 # divider load simulation run beside the flow when make is given -j.
 ci: ci-function ci-model ci-early check-floorplan-fails sync-load-sim sync-load-sim-fails \
-    release-summary-fails
+    release-summary-fails clock-window-fails
 
 ci-function:
 	signoff run signoff/pae.toml --only lock,design,bench,coverage,mutants \

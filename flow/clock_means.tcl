@@ -55,6 +55,17 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
+# Without delay buffers, the builder's own BUFx16f stages stand in.
+if {$count == 0} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] && [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"} {
+      set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      set total [expr {$total + $delay}]
+      incr count
+    }
+  }
+}
 if {$count == 0} {
   error "clock_means: no BUFx16f delay or trunk buffer to measure a stage"
 }

@@ -20,6 +20,18 @@ proc net_driver {net} {
   return NULL
 }
 
+# Tree designs under trial, off unless set to a true value in the
+# environment (make exports an unset switch as an empty string)
+proc trial_switch {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return 0
+  }
+  if {![string is boolean -strict $::env($name)]} {
+    error "cts: $name is '$::env($name)', not a boolean"
+  }
+  return [string is true -strict $::env($name)]
+}
+
 # -----------------------------------------------------------------------------
 # Clock generation
 # -----------------------------------------------------------------------------
@@ -194,12 +206,38 @@ set generation_input [$generation findITerm A]
 
 # Everything in a short row under the pin: generation buffer, dividers,
 # their input gates and load buffers, bypass legs, muxes. The root buffers
-# join them after the trees are built.
+# join them after the trees are built. Each mux, its divider and that
+# divider's load buffer stand side by side: in run r19 the divider's QN net
+# spanned 9 um (1.7 fF of wire against 1.0 fF of pins), and the divider
+# took 57.2 ps at SS where its Liberty figure at 0.72 fF is 43.5 ps.
+set row [list $generation]
+foreach mux [expr {[trial_switch CLOCK_GENERATION_ROW] ? $muxes : {}}] {
+  set divider [[net_driver [[$mux findITerm B1] getNet]] getInst]
+  set wrapper [string range [$mux getName] 0 [string last . [$mux getName]]]
+  foreach inst $clock_cells {
+    if {$inst ne $mux && $inst ni $row && [string first $wrapper [$inst getName]] == 0} {
+      lappend row $inst
+    }
+  }
+  lappend row $mux $divider
+  foreach inst $split_buffers {
+    if {[[[$inst findITerm A] getNet] getName] eq [[[$divider findITerm QN] getNet] getName]} {
+      lappend row $inst
+    }
+  }
+}
+# Without the switch the row is the lists as they come: a select buffer
+# named in two of them is placed twice and stands at its second place.
+foreach inst [concat $clock_cells $divider_inputs $split_buffers] {
+  if {$inst ni $row || ![trial_switch CLOCK_GENERATION_ROW]} {
+    lappend row $inst
+  }
+}
 set offset [expr {-4 * $dbu}]
-foreach inst [concat [list $generation] $clock_cells $divider_inputs $split_buffers] {
+foreach inst $row {
   $inst setLocation [expr {$pin_x + $offset}] $top_y
   $inst setPlacementStatus PLACED
-  incr offset [expr {$dbu / 2}]
+  incr offset [expr {[trial_switch CLOCK_GENERATION_ROW] ? [[$inst getMaster] getWidth] : $dbu / 2}]
   puts "cts: [$inst getName] ([[$inst getMaster] getName]) placed beside the clk_core pin"
 }
 detailed_placement
@@ -266,6 +304,42 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins held off the trees"
+
+# -----------------------------------------------------------------------------
+# Clock gates lowered to the leaves
+# -----------------------------------------------------------------------------
+
+# Each clock gate stood high in its tree, and the builder grew its gated
+# subtree below it and delay buffers on the free branches to match. The
+# gates are taken out while the trees are built, so each clock is one tree
+# over all its registers, and a copy of the gate then drives each leaf of
+# gated registers in place of the leaf buffer.
+set gate_of [dict create]
+set lowered_gates [dict create]
+foreach inst [expr {[trial_switch CLOCK_GATE_COPIES] ? [$block getInsts] : {}}] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      error "cts: [$inst getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], which is no register clock pin"
+    }
+    $iterm disconnect
+    $iterm connect $clock
+    dict set gate_of [[$iterm getInst] getName] [$inst getName]
+  }
+  [$inst findITerm CLK] disconnect
+  dict set lowered_gates [$inst getName] [list [[$inst findITerm ENA] getNet] [[$inst findITerm SE] getNet]]
+  puts "cts: [$inst getName] lowered, [llength $sinks] registers onto [$clock getName]"
+}
 
 # -----------------------------------------------------------------------------
 # Trees
@@ -515,6 +589,186 @@ while {[llength $split_queue] > 0} {
 }
 puts "cts: $leaf_split_count loose leaves split"
 
+# Gate copies. The gated registers of each leaf are halved across their
+# longer side until a part holds at most 20, and each part gets a copy of
+# its gate at its centre, clocked from the leaf buffer's input. A leaf with
+# no free register left loses its buffer.
+set copy_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set copy_limit 20
+set copy_count 0
+proc halve_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+                  [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [halve_sinks [lrange $sorted $half end] $limit]]
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend leaf_nets $net
+  }
+}
+set removed_leaves 0
+foreach net $leaf_nets {
+  set driver [net_driver $net]
+  set groups [dict create]
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $gate_of $name]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [dict get $gate_of $name] [list $iterm $x $y]
+    } else {
+      incr free
+    }
+  }
+  if {[dict size $groups] == 0} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set parent [[$buffer findITerm A] getNet]
+  dict for {gate sinks} $groups {
+    lassign [dict get $lowered_gates $gate] enable test_enable
+    foreach part [halve_sinks $sinks $copy_limit] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $part {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set name clock_gate_copy_[incr copy_count]
+      set copy [odb::dbInst_create $block $copy_master $name]
+      set gated [odb::dbNet_create $block ${name}_net]
+      $gated setSigType CLOCK
+      [$copy findITerm CLK] connect $parent
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test_enable
+      [$copy findITerm GCLK] connect $gated
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  if {$free == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed_leaves
+  }
+}
+foreach gate [dict keys $lowered_gates] {
+  set inst [$block findInst $gate]
+  set gated [[$inst findITerm GCLK] getNet]
+  odb::dbInst_destroy $inst
+  if {$gated ne "NULL"} {
+    odb::dbNet_destroy $gated
+  }
+}
+puts "cts: $copy_count gate copies on the leaves, $removed_leaves leaf buffers removed, [dict size $lowered_gates] gates removed"
+
+# The enable and test enable of each gate now reach its copies across the
+# gate's whole area, so their nets are buffered like any data net.
+if {[dict size $lowered_gates] > 0} {
+  estimate_parasitics -placement
+  repair_design
+}
+
+# Branch level under crowded parents. In run r19 one BUFx24 drove 28 leaf
+# buffers spread up to 120 um from it, and its far leaves took 80 ps from
+# its input to theirs against 34 ps for its near ones: they were the latest
+# clk_half registers (407.1 ps at SS) and the partners that bound the
+# crossing window. The leaf drivers of each clock net with 8 loads or more
+# over more than 60 um are halved across their longer side until a part
+# spans 40 um and holds 8 at most, and each part of two or more gets a
+# BUFx24 at its centre.
+if {[trial_switch CLOCK_BRANCH_LEVEL]} {
+  set branch_count 0
+  set crowded {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|ICG)} $master]} {
+        incr registers
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {$registers > 0 || [llength $loads] < 8} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= 60 * $dbu} {
+      continue
+    }
+    lappend crowded [list $net $loads]
+  }
+  proc halve_span {loads span count} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span && [llength $loads] <= $count} {
+      return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$height > $width ? 2 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [halve_span [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+                   [halve_span [lrange $sorted $half end] $span $count]]
+  }
+  foreach entry $crowded {
+    lassign $entry net loads
+    set parts [halve_span $loads [expr {40 * $dbu}] 8]
+    foreach part $parts {
+      if {[llength $part] < 2} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $part {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set branch [clock_buffer clock_branch_[incr branch_count] BUFx24_ASAP7_75t_SL $net \
+        [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]]
+      foreach load $part {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    puts "cts: [$net getName] ([llength $loads] leaf drivers) split over [llength $parts] parts"
+  }
+  puts "cts: $branch_count branch buffers under crowded parents"
+}
+
 # A strong buffer at the pin drives the clk_core tree, and the generation
 # buffer goes back on the port net beside it.
 set tree_heads {}
@@ -640,9 +894,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set worst 0.0
     set buffers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "A"
-          && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set pin [get_pins [[$iterm getInst] getName]/A]
+      set load_master [[[$iterm getInst] getMaster] getName]
+      set load_pin [[$iterm getMTerm] getName]
+      if {[$iterm getIoType] eq "INPUT" && (($load_pin eq "A" && [string match BUF* $load_master])
+          || ($load_pin eq "CLK" && [string match clock_gate_copy_* [[$iterm getInst] getName]]))} {
+        set pin [get_pins [[$iterm getInst] getName]/$load_pin]
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         incr buffers
       }

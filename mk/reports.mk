@@ -42,6 +42,7 @@ define broken_copy
 endef
 
 .PHONY: crossing-report crossing-merge crossing-doc crossing-report-fails \
+        clock-sinks clock-window clock-window-fails tree-trial clock-generation clock-gate-pins \
         clock-check clock-check-fails clock-levels clock-trial hold-buffers slvt-share slvt-share-fails
 
 # -----------------------------------------------------------------------------
@@ -152,6 +153,28 @@ clock-levels:
 	    $(MAKE) --no-print-directory clock-levels-$$corner || status=1; \
 	done; exit $$status
 
+# Delay of each element of the divided clocks' generation (specification
+# section 4.2), per corner
+clock-generation:
+	@status=0; for corner in $(REPORT_CORNERS); do \
+	    $(MAKE) --no-print-directory clock-generation-$$corner || status=1; \
+	done; exit $$status
+
+clock-generation-%:
+	$(call run_report,MODE=func CORNER=$* INPUT_DB=$(REPORT_DB) SDC=constraints/pae_func.sdc \
+	    SPEF=$(call report_spef,$*),scripts/clock_generation.tcl,$(REPORT_OUT)/clock_generation_$*)
+
+# Slew at the clock gates' clock and enable pins, per mode at SS and FF
+clock-gate-pins:
+	@status=0; for mode in func shift; do for corner in $(REPORT_CORNERS); do \
+	    $(MAKE) --no-print-directory clock-gate-pins-$$mode-$$corner || status=1; \
+	done; done; exit $$status
+
+clock-gate-pins-func-% clock-gate-pins-shift-%: MODE_OF = $(word 4,$(subst -, ,$@))
+clock-gate-pins-func-% clock-gate-pins-shift-%:
+	$(call run_report,MODE=$(MODE_OF) CORNER=$* INPUT_DB=$(REPORT_DB) SDC=constraints/pae_$(MODE_OF).sdc \
+	    SPEF=$(call report_spef,$*),scripts/clock_gate_pins.tcl,$(REPORT_OUT)/clock_gate_pins_$(MODE_OF)_$*)
+
 clock-levels-%:
 	$(call run_report,MODE=func CORNER=$* INPUT_DB=$(REPORT_DB) SDC=constraints/pae_func.sdc \
 	    SPEF=$(call report_spef,$*),scripts/clock_levels.tcl,$(REPORT_OUT)/clock_levels_$*)
@@ -198,6 +221,83 @@ clock-trial: $(FLOW_DIR)/3_place.odb
 	    FLOW_CORNERS=fast $(OPENROAD) -log $(TRIAL_DIR)/4_cts.log flow/hold.tcl > /dev/null
 	$(MAKE) -k --no-print-directory clock-levels clock-check crossing-report REPORT_DB=$(TRIAL_DIR)/4_cts.odb \
 	    REPORT_SPEF_DIR= REPORT_OUT=$(TRIAL_DIR)/reports CROSSING_RUN=trial
+
+# -----------------------------------------------------------------------------
+# Clock windows
+# -----------------------------------------------------------------------------
+
+# Every core-derived sink with its arrival and path, in func and shift at SS
+clock-sinks:
+	@for mode in func shift; do \
+	    $(MAKE) --no-print-directory clock-sinks-$$mode || exit 1; \
+	done
+
+clock-sinks-%:
+	$(call run_report,MODE=$* CORNER=SS INPUT_DB=$(REPORT_DB) SDC=constraints/pae_$*.sdc \
+	    SPEF=$(call report_spef,SS),scripts/clock_sinks.tcl,$(REPORT_OUT)/clock_sinks_$*_SS)
+
+# The lowest clk_core latest leaf that the shift and crossing windows allow,
+# from the sink tables and the crossing report's func tables
+clock-window: clock-sinks
+	@for table in crossing_func_SS crossing_func_FF; do \
+	    test -f $(REPORT_OUT)/$$table.tsv || { echo "clock-window: no $(REPORT_OUT)/$$table.tsv (make crossing-report)"; exit 1; }; \
+	done
+	python3 scripts/clock_window.py --func $(REPORT_OUT)/clock_sinks_func_SS.rpt \
+	    --shift $(REPORT_OUT)/clock_sinks_shift_SS.rpt --pairs-ss $(REPORT_OUT)/crossing_func_SS.tsv \
+	    --pairs-ff $(REPORT_OUT)/crossing_func_FF.tsv > $(REPORT_OUT)/clock_window.rpt
+	@cat $(REPORT_OUT)/clock_window.rpt
+
+# A sink table without clk_half and a crossing table whose header is gone
+# must each stop the window script
+clock-window-fails:
+	@mkdir -p $(REPORT_BROKEN)
+	grep -v "^clk_half" tests/cases/clock_window/sinks_func.tsv > $(REPORT_BROKEN)/sinks_no_half.tsv
+	if python3 scripts/clock_window.py --func $(REPORT_BROKEN)/sinks_no_half.tsv \
+	        --shift tests/cases/clock_window/sinks_shift.tsv --pairs-ss tests/cases/clock_window/pairs_SS.tsv \
+	        --pairs-ff tests/cases/clock_window/pairs_FF.tsv > $(REPORT_BROKEN)/window_no_half.log; then \
+	    echo "clock_window.py accepted a table without clk_half"; exit 1; fi
+	grep -q "^CLOCK_WINDOW ERROR: .*no sink of clk_half" $(REPORT_BROKEN)/window_no_half.log
+	grep -v "^kind" tests/cases/clock_window/pairs_SS.tsv > $(REPORT_BROKEN)/pairs_no_header.tsv
+	if python3 scripts/clock_window.py --func tests/cases/clock_window/sinks_func.tsv \
+	        --shift tests/cases/clock_window/sinks_shift.tsv --pairs-ss $(REPORT_BROKEN)/pairs_no_header.tsv \
+	        --pairs-ff tests/cases/clock_window/pairs_FF.tsv > $(REPORT_BROKEN)/window_no_header.log; then \
+	    echo "clock_window.py accepted a crossing table without header"; exit 1; fi
+	grep -q "^CLOCK_WINDOW ERROR: .*no crossing table header" $(REPORT_BROKEN)/window_no_header.log
+	python3 scripts/clock_window.py --func tests/cases/clock_window/sinks_func.tsv \
+	    --shift tests/cases/clock_window/sinks_shift.tsv --pairs-ss tests/cases/clock_window/pairs_SS.tsv \
+	    --pairs-ff tests/cases/clock_window/pairs_FF.tsv > $(REPORT_BROKEN)/window_case.log
+	grep -q "^CLOCK_WINDOW 362.0" $(REPORT_BROKEN)/window_case.log
+	@echo "clock_window.py stopped on both broken tables and gave the case's 362.0 ps"
+
+# -----------------------------------------------------------------------------
+# Tree designs under trial
+# -----------------------------------------------------------------------------
+
+# The flow's tree stage with the trial switches of flow/cts.tcl
+# (CLOCK_GATE_COPIES, CLOCK_BRANCH_LEVEL, CLOCK_GENERATION_ROW), then the
+# hold stages, on the placed database in a folder of its own. The scripts
+# are copied first, since OpenROAD reads a script as it runs. Its reports
+# are on placement estimates and judge the tree stage's database.
+TREE_TRIAL_DIR ?= build/tree-trial
+export CLOCK_GATE_COPIES CLOCK_BRANCH_LEVEL CLOCK_GENERATION_ROW
+
+tree-trial: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(TREE_TRIAL_DIR)/reports && rm -rf $(TREE_TRIAL_DIR)/src && mkdir -p $(TREE_TRIAL_DIR)/src
+	cp -r flow scripts $(TREE_TRIAL_DIR)/src/
+	INPUT_DB=$< OUTPUT_DB=$(TREE_TRIAL_DIR)/4_1_cts.odb REPORT_DIR=$(TREE_TRIAL_DIR)/reports FLOW_CORNERS=slow \
+	    $(OPENROAD) -log $(TREE_TRIAL_DIR)/4_1_cts.log $(TREE_TRIAL_DIR)/src/flow/cts.tcl > /dev/null
+	INPUT_DB=$(TREE_TRIAL_DIR)/4_1_cts.odb OUTPUT_DB=$(TREE_TRIAL_DIR)/4_2_shift_hold.odb REPORT_DIR=$(TREE_TRIAL_DIR)/reports \
+	    FLOW_CORNERS=slow $(OPENROAD) -log $(TREE_TRIAL_DIR)/4_2_shift_hold.log $(TREE_TRIAL_DIR)/src/flow/shift_hold.tcl > /dev/null
+	INPUT_DB=$(TREE_TRIAL_DIR)/4_2_shift_hold.odb OUTPUT_DB=$(TREE_TRIAL_DIR)/4_3_shift_hold_fast.odb REPORT_DIR=$(TREE_TRIAL_DIR)/reports \
+	    FLOW_CORNERS=fast $(OPENROAD) -log $(TREE_TRIAL_DIR)/4_3_shift_hold_fast.log $(TREE_TRIAL_DIR)/src/flow/shift_hold.tcl > /dev/null
+	INPUT_DB=$(TREE_TRIAL_DIR)/4_3_shift_hold_fast.odb OUTPUT_DB=$(TREE_TRIAL_DIR)/4_cts.odb REPORT_DIR=$(TREE_TRIAL_DIR)/reports \
+	    FLOW_CORNERS=fast $(OPENROAD) -log $(TREE_TRIAL_DIR)/4_cts.log $(TREE_TRIAL_DIR)/src/flow/hold.tcl > /dev/null
+	-$(MAKE) -k --no-print-directory clock-levels clock-check crossing-report REPORT_DB=$(TREE_TRIAL_DIR)/4_1_cts.odb \
+	    REPORT_SPEF_DIR= REPORT_OUT=$(TREE_TRIAL_DIR)/reports CROSSING_RUN=trial
+	$(MAKE) --no-print-directory clock-window REPORT_DB=$(TREE_TRIAL_DIR)/4_1_cts.odb \
+	    REPORT_SPEF_DIR= REPORT_OUT=$(TREE_TRIAL_DIR)/reports
+	$(MAKE) --no-print-directory hold-buffers FLOW_DIR=$(TREE_TRIAL_DIR) REPORT_DB=$(TREE_TRIAL_DIR)/4_cts.odb \
+	    REPORT_SPEF_DIR= REPORT_OUT=$(TREE_TRIAL_DIR)/hold
 
 # -----------------------------------------------------------------------------
 # SLVT share
