@@ -272,6 +272,21 @@ if {[info exists ::env(ECO_CLEAR_PINS)] && [file exists $::env(ECO_CLEAR_PINS)]}
   close $clear_file
 }
 
+# Nets whose wire is split on a line of the global routing grid are
+# rerouted whole as well (flow/eco_seams.tcl gives the cause): a repair tile
+# that begins on such a line took in a pin without access point in runs
+# r16, r18 and r19 and stopped the router.
+source [file dirname [info script]]/eco_seams.tcl
+set seam_nets [eco_grid_seams $block]
+set seam_file [open $::env(REPORT_DIR)/7_eco_round${round}_seams.txt w]
+puts $seam_file "# written by flow/eco.tcl: nets split on a global routing grid line, rerouted in round $round"
+foreach net $seam_nets {
+  puts $seam_file [$net getName]
+  lappend touched $net
+}
+close $seam_file
+puts "eco: [llength $seam_nets] nets split on a grid line rerouted whole"
+
 # The old wires of a touched net still end at the moved-away pin.
 set touched [lsort -unique $touched]
 foreach net $touched {

@@ -100,7 +100,7 @@ endef
 
 $(ECO_DIR)/eco.stamp: FORCE
 	@mkdir -p $(ECO_DIR)
-	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_tables.tcl flow/eco_check.tcl flow/eco_markers.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),$(ECO_ROUNDS) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_STAGE_SS) $(ECO_STAGE_FF) $(ECO_MAX_STAGES) $(ECO_ROUTE_ITERATIONS) $(ECO_MARKER_LIMIT) $(ECO_ATTEMPTS) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_SLEW_BUFFER))
+	$(call stamp,flow/setup.tcl scripts/corners.tcl flow/eco.tcl flow/eco_seams.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_tables.tcl flow/eco_check.tcl flow/eco_markers.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),$(ECO_ROUNDS) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_STAGE_SS) $(ECO_STAGE_FF) $(ECO_MAX_STAGES) $(ECO_ROUTE_ITERATIONS) $(ECO_MARKER_LIMIT) $(ECO_ATTEMPTS) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_SLEW_BUFFER))
 
 # Analysis N times the database of round N-1 (the input for N = 1). A round
 # fixes what its analysis found and routes again. The stage ends at the
