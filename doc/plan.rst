@@ -355,6 +355,55 @@ missed. On placement estimates in the tree stage of run r14 the unpadded
 means were 300.6 ps (clk_core) and 378.8 ps (clk_half), and the balance
 padded the clk_core root by three delay stages.
 
+The limits bind the tails of the trees, not their means, so each clock's
+leaves must occupy a window:
+
+* In ``shift`` the three core-derived trees are one clock with 80 ps of
+  skew, so no clk_core leaf may come more than 80 ps before the latest
+  divided leaf in ``shift``. With 5 ps of margin the earliest clk_core leaf
+  lies at that leaf minus 75 ps or later.
+* Every crossing pair lies within 50 ps at SS and at FF, so a clk_core
+  register lies within 45 ps (5 ps of margin) of each partner in another
+  clock. A clk_core register whose partner arrives at 395 ps must itself
+  arrive at 350 ps or later.
+* The latest clk_core leaf lies at 350 ps or earlier.
+
+In run r19 (final database, sign-off's extraction, SS, the clock check)
+the latest divided leaf in ``shift`` arrives at 387.6 ps, so the clk_core
+leaves must lie between 312.6 and 350 ps, a window 37.4 ps wide (42.4 ps
+without the margin) against a clk_core skew of 64.5 ps. A picosecond taken
+off the latest divided leaf in ``shift``, or off clk_core's own spread,
+comes off the lowest clk_core insertion that the windows allow; moving the
+means does not.
+
+``make clock-window`` (``scripts/clock_window.py``) gives that lowest
+insertion for a built tree: the latest clk_core leaf after the whole
+clk_core tree is moved by one amount and single clk_core sinks are delayed
+(by any amount of zero or more, none made earlier) until every leaf lies in
+the ``shift`` window and every crossing pair in its window at SS and FF,
+the divided trees kept as built and a delay at FF taken as 0.65 of its
+delay at SS. It is a bound on what delay stages can reach, not a design.
+The bounds are listed below (ps at SS, with the 5% derate).
+
+========================================  ===============  ============  ==================================
+Tree                                      clk_core latest  Window bound  Binding leaves
+========================================  ===============  ============  ==================================
+Run r19, final, extracted                 386.6            362.1         capture bank SRAMs 0 to 2 against
+                                                                         the clk_half beat registers that
+                                                                         they launch into (407 ps)
+Run r19, tree stage, placement estimates  397.6            377.7         capture bank 0 SRAM against the
+                                                                         same beat registers
+Trial B, tree stage, placement estimates  387.4            357.3         the two launch registers that run
+(record r20)                                                             r19 delays, undelayed here, and the
+                                                                         detector's sums leaf
+========================================  ===============  ============  ==================================
+
+Moving the clk_core tree alone, with no single sink delayed, reaches
+387.9 ps on run r19's final database and 388.6 ps at its tree stage, and
+meets the windows by no amount in trial B. The single delays that the
+bound assumes fall on 74 clk_core sinks at run r19's tree stage and on
+1,437 in trial B. No tree built so far has a bound within 350 ps.
+
 Every crossing path among the core-derived clocks is listed with its slack
 at SS and FF in the crossing report, which also checks the 50 ps target.
 

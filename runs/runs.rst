@@ -57,6 +57,11 @@ r18    1315bfe  GDS, ECO,          +16.6 (all clocks, SS,     0 setup    +6.6   
                 sign-off           extracted)                            func     (global)   markers   buffers, 25 ECO cells
 r19    b3e49a0  GDS, ECO,          +20.2 (all clocks, SS,     0 setup    +10.9    0          0         89,720 cells, 7,801 hold
                 sign-off, release  extracted)                            func     (global)   markers   buffers, 28 ECO cells
+r20    1a838cd  tree stage trials  trials: not run (judged    trials:    +10.8    0          0         trials: B has 7,469 hold
+       b4e2c65  on r19's           on clock arrivals);        not run;   func     (global)   markers   buffers and 656 gate copies;
+                placement; r19's   r19's route with the       r19's      (r19's   (r19's     (r19's    r19's route: 89,720 cells,
+                route, ECO and     ECO fix: +20.2 (all        route: 0   route)   route)     route)    7,801 hold buffers, 28 ECO
+                sign-off           clocks, SS, extracted)     setup                                    cells
 =====  =======  =================  =========================  =========  =======  =========  ========  ==============================
 
 Records: ``r01_first_synthesis.rst`` (cell count and LANES), ``r02_correlator_multipliers.rst``,
@@ -95,7 +100,11 @@ target on two pairs, +54.1 ps, and clk_core insertion, 388.5 ps; the
 crossing fix tried at the tree stage), ``r19_release.rst`` (release run
 of 1.2 from an empty build folder: the crossing fix built, SIGNOFF OPEN
 with only the ``tool:`` rows, own checks pass but clk_core insertion,
-386.6 ps, hand-off views and release verdicts).
+386.6 ps, hand-off views and release verdicts), ``r20_tree_trials.rst``
+(clock gate copies at the leaves, the generation cells side by side and a
+branch level, tried at the tree stage on run r19's placement: best
+clk_core latest leaf 387.4 ps on estimates, not routed; the window bounds;
+the ECO's pin access fix run on run r19's routed database).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run r19.
 Run r05 is a development run of the clock-tree and global-route stages on a
 copy of the r03 placement (before the detector's new pipeline); its trees

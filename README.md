@@ -91,6 +91,29 @@ on the clock pin of such an SRAM's launch registers (commit b3e49a0, tried
 at the tree stage on run r18's placement: worst pair -32.9 ps at SS). No
 release was made from run r18 (record `runs/r18_release.rst`). Run r19 (the release run of 1.2, above) builds that fix.
 
+Run r20 (record `runs/r20_tree_trials.rst`) tried a third approach to
+the clk_core target at the tree stage on run r19's placement, rebuilt
+from commit 2ece0ff: copies of the clock gates at the leaves, the clock
+generation cells side by side, and a branch level under crowded parents
+(trial switches of `flow/cts.tcl`, off by default, `make tree-trial`). The
+best trial (B) gives a clk_core latest leaf of 387.4 ps on placement
+estimates, against 397.6 ps for the flow's tree on the same placement,
+and misses the clock slew at its 656 gate copies (136.3 ps at SS), so
+nothing was routed and **release 1.3 is not made**. The lowest clk_core
+insertion that the `shift` and crossing windows allow (`make
+clock-window`, specification section 4.4) is 362.1 ps for run r19's final
+tree and 357.3 ps for trial B's estimate. The same run reran run r19's
+routed database through the ECO with a fix for the stop on a pin without
+access point (nets split on a global routing grid line are rerouted
+whole): the ECO's detailed route ran once, with no stop, to 0 markers,
+and `make signoff THREADS=12 ECO_THREADS=12` on that build ends
+**SIGNOFF OPEN** with only the three `tool:` rows, with run r19's figures
+(setup +20.2 ps at SS, hold +10.8 / +4.1 ps in `func` at SS / FF, clock
+slew 30.164 ps, 89,720 cells); its own checks read as run r19's, the
+clock check failing on clk_core insertion alone (386.6 ps). No
+release was made from that build: its flow is commit 2ece0ff with the
+ECO files of commit b4e2c65, and the target is missed.
+
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
@@ -156,7 +179,8 @@ supply), the floorplan check and its failing demonstration, the divider
 load simulation on the RTL (`make sync-load-sim`, a loading sync pulse 16
 to 19 cycles after the last core-derived reset assertion) and its failing
 demonstration (`make sync-load-sim-fails`, 5 cycles), the release
-summary's failing demonstration (`make release-summary-fails`), and
+summary's failing demonstration (`make release-summary-fails`), the clock
+window script's failing demonstration (`make clock-window-fails`), and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an
 empty HOME passed in 34 minutes (2,056 s) at commit edc826d on this
@@ -396,7 +420,7 @@ in runs r07 and r08).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, the SRAM models, and the four-state, phase, divider load and scan shift benches |
 | `model/` | bit-exact reference model, case generator and its self-checks |
-| `tests/cases/` | stimulus and expected results written by `model/gen_cases.py`, and in `release/` the step logs of `make release-summary-fails` |
+| `tests/cases/` | stimulus and expected results written by `model/gen_cases.py`, in `release/` the step logs of `make release-summary-fails`, and in `clock_window/` the tables of `make clock-window-fails` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages (with `cts_designed.tcl` and `clock_top.tcl`, the trial tree stage of `make clock-trial`, which the flow does not use), the own checks, reports, pictures and the release steps |
 | `signoff/` | locked limits, sign-off configuration, open items |
@@ -481,6 +505,14 @@ in runs r07 and r08).
   built, and the worst data pin reads 284.4 ps at SS. Run r18's sign-off
   ends SIGNOFF OPEN with only the three `tool:` rows; run r19 repeats it
   (30.2 ps and 290.3 ps).
+- The release steps after `make signoff` are one target, `make release
+  RUN=NAME` ("Making a release"), tried once on a copy of run r19's build.
+- Clock window reports (run r20): `make clock-sinks` (every core-derived
+  sink with its clock path), `make clock-window` (the lowest clk_core
+  insertion that the `shift` and crossing windows allow, and its failing
+  demonstration `make clock-window-fails` in the test command), `make
+  clock-generation` (each element of the divided clocks' generation) and
+  `make clock-gate-pins` (slew at the clock gates' clock and enable pins).
 - `make scan-shift` reads `build/flow/final.odb` by default. Its old
   default, `build/flow/3_place.odb`, gave a netlist that stops in
   Verilator ('Assigning to input/const variable' on scan_en, scan_in and
@@ -498,14 +530,24 @@ whose rows were added after each run and removed before run r18's
 sign-off, which has neither miss.
 
 - Clock insertion (own check): clk_core reaches 386.6 ps at SS in run
-  r19, release 1.2 (limit 350 ps; 388.5 ps in r18, 396.9 ps in release
-  1.1) after eleven tree designs (best r08, 375.3 ps). Its leaves must
-  arrive with clk_half, whose root buffer sits 113.0 ps after the pin and
-  whose tree takes 261.9 ps from there to its mean register at SS (run
-  r19, `make clock-levels`; specification, section 4.4; integration
-  notes, section 3.3). The designed distribution of the trials shortened clk_half
-  by 26 to 29 ps on estimates but failed the crossing target, the skew or
-  the clock slew (review rows D1 to D5), and is not adopted.
+  r19, release 1.2 (limit 350 ps), the best routed figure of three
+  approaches. (1) The tree builder's tree, tuned and patched in ten
+  designs of runs r06 to r19 (best r08, 375.3 ps; 386.6 ps in run
+  r19). (2) A designed distribution (trials t1 to
+  t6, record r15, section 6): 354.4 ps on estimates in trial t5, but it
+  failed the crossing target, the skew or the clock slew (review rows D1
+  to D5); not routed. (3) Clock gate copies at the leaves with the
+  generation cells side by side and a branch level (trials A and B,
+  record r20): 387.4 ps latest on estimates in trial B (the flow's tree:
+  397.6 ps on the same placement), with 136.3 ps of clock slew at the
+  gate copies; not routed. What limits it: in `shift` the three core
+  trees are one clock with 80 ps of skew, and every crossing pair must
+  lie within 50 ps, so clk_core's leaves must lie within 37.4 ps (5 ps of
+  margin) below 350 ps and behind the latest divided leaf (387.6 ps in
+  run r19), while clk_half spreads over 60 to 70 ps in every design and
+  its root buffer sits 113.0 ps after the pin (budget 102); no tree built
+  has a window bound (`make clock-window`) within 350 ps (362.1 ps for
+  run r19, 357.3 ps for trial B's estimate; specification section 4.4).
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
@@ -529,7 +571,15 @@ sign-off, which has neither miss.
   1,031 s in run r19); the router has no option that bounds it to a
   region (record r15, section 8). In runs r16, r18 and r19 the first try
   stopped with DRT-1231 on the same untouched pin (the SE pin of
-  `u_correlator.g_lane[2].u_lane.lo_1[16]`), which costs one try of about
-  18 minutes a build; the flow lists such a pin only after a failed try.
+  `u_correlator.g_lane[2].u_lane.lo_1[16]`); its net met the pin in two
+  M2 pieces split on a line of the global routing grid. The ECO now
+  reroutes such split nets whole (`flow/eco_seams.tcl`), and on run r19's
+  routed database (run r20) its route ran once with no stop, in 2,215 s
+  on a shared machine against 2,108 s for run r19's two tries, so a
+  saving in build time is not yet shown; no build from an empty folder
+  has the fix yet. The retry on DRT-1231 stays.
+- The gate copy trials' enable nets were buffered but not timed as trees,
+  and no simulation, LVS or `signoff rtl` ran on a netlist with gate
+  copies (record r20, section 9).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
