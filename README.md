@@ -183,7 +183,9 @@ summary's failing demonstration (`make release-summary-fails`), the clock
 window script's failing demonstration (`make clock-window-fails`), and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an
-empty HOME passed in 34 minutes (2,056 s) at commit edc826d on this
+empty HOME passed in 37 minutes (2,197 s) at commit b4e2c65 on this
+15-core machine beside the sign-off run and own checks of run r20 (12
+threads), in 34 minutes (2,056 s) at commit edc826d on this
 15-core machine, beside a three-minute timing session of two threads, in 36 minutes at commit 73e5ad2 at the lowest
 priority beside run r15 (no figure on an idle machine at that commit), in
 13 minutes (784 s) at commit 4e6aba6 and in 14
