@@ -418,8 +418,8 @@ figure stays run r19's 386.6 ps routed.
 
 What limits the target, from these trials: the latest divided leaf in
 ``shift`` sets the earliest clk_core leaf, and the clk_half tree spreads
-over 60 to 70 ps in every design tried (61.6, 89.7 and 68.7 ps here),
-while the window left for clk_core is 37.4 ps wide. Lowering the gates
+over 61.6, 89.7 and 68.7 ps in the three trials (62.1 ps routed in run
+r19), while the window left for clk_core is 37.4 ps wide. Lowering the gates
 takes the gate level out but puts 656 loads of 2.2 fF at the leaves,
 whose parents then need a level of their own (trial B) that costs what
 the gate level cost.

@@ -546,7 +546,7 @@ sign-off, which has neither miss.
   trees are one clock with 80 ps of skew, and every crossing pair must
   lie within 50 ps, so clk_core's leaves must lie within 37.4 ps (5 ps of
   margin) below 350 ps and behind the latest divided leaf (387.6 ps in
-  run r19), while clk_half spreads over 60 to 70 ps in every design and
+  run r19), while clk_half spreads over 62.1 ps in run r19 (68.7 ps in trial B) and
   its root buffer sits 113.0 ps after the pin (budget 102); no tree built
   has a window bound (`make clock-window`) within 350 ps (362.1 ps for
   run r19, 357.3 ps for trial B's estimate; specification section 4.4).
