@@ -379,13 +379,15 @@ supplier.
 The ring master keeps at most one request outstanding for each node and
 repeats it after a time-out. Flits can be lost without a response in two
 cases: the node drops every flit while rst_ring_n is asserted, and a request
-in the crossing is dropped when clk_quarter is reset. Every request is
-idempotent, so a repeated one does no harm.
+in the crossing is dropped when clk_quarter is reset, whether or not it has
+taken effect. Every request is idempotent, so a repeated one does no harm.
 
 The time-out must be longer than the slowest response. That is a template
 write to a page that a burst holds, which waits until that burst's result is
-sent, up to 6.4 us after its confirm. The master's time-out must therefore be
-at least 7 us plus the round trip of the ring.
+sent, up to 6.4 us after its confirm at LANES 4 (the block as built) and
+about 9.3 us at LANES 3. The master's time-out must therefore be at least
+7 us plus the round trip of the ring at LANES 4, and 10 us plus the round
+trip at LANES 3.
 
 Context and template words are written as two flits, CTX_LO before CTX_HI
 and template bin j before bin j + 128. When the second flit gets an error

@@ -75,7 +75,8 @@ grant_valid         in     grant offered
 grant_onu[7:0]      in     ONU number, selects the context word
 grant_start[31:0]   in     window opening time on the block's time base
 grant_length[15:0]  in     window length in clk_quarter cycles
-grant_ready         out    grant queue has room and is out of reset
+grant_ready         out    grant queue has room, and clk_quarter and clk_half are out
+                           of reset (a reset of clk_core alone leaves it high)
 ==================  =====  ===========================================================
 
 The grant queue holds 4 grants. A grant leaves the queue only when its result
@@ -124,6 +125,10 @@ while all three core-derived resets are asserted.
   ``rx_valid`` is high, whether or not the core-domain logic is in reset, and
   wraps modulo 2^20. The symbol count of a beat is the count of its symbol 0.
 
+A beat takes the time base and the symbol count of the clk_core cycle that
+follows the edge at which it is sampled, so the beat sampled at edge 2 has
+symbol count 0.
+
 The clk_core edge at which sync_in is sampled high is edge 0. While all three
 core-derived resets are asserted, edge 2 is a common rising edge of clk_half
 and clk_quarter, and the time base and the symbol count read 0 in the
@@ -164,6 +169,10 @@ The status values mean:
   the confirm within ``END_TIMEOUT`` clk_core cycles;
 * aborted: a reset reached the grant (section 8).
 
+A not-found result, or a rejected one after END_TIMEOUT, is sent within 24
+clk_half cycles of the window's end or the time-out, or of the previous
+grant's result if that comes later.
+
 5. Ring flits and registers
 ===========================
 
@@ -177,9 +186,10 @@ Bits         Field     Description
 ===========  ========  =====================================================
 63:60        opcode    1 write request, 2 read request, 9 write acknowledge,
                        10 read response, 14 error response
-59:56        hops      remaining hops of a request
+59:56        hops      remaining hops of a request, 0 in a response
 55:48        tag       master's tag, returned in the response
-47:32        address   register address (section 5.3)
+47:32        address   register address (section 5.3), the request's address
+                       in a response
 31:0         data      write data, read data, or zero in an error response
 ===========  ========  =====================================================
 
@@ -200,7 +210,9 @@ A consumed request crosses to clk_quarter through a four-phase handshake and
 is executed there. A write is acknowledged with the written data once it has
 taken effect. A read returns the register value. An error response is sent
 for an unknown address, a write to a read-only register, a read of a template
-address, and a second context or template flit with no matching first flit.
+address, a second context or template flit with no matching first flit, and
+a second template flit waiting for a held page whose burst a reset of
+clk_half drops. A request answered with an error writes nothing.
 
 Context words and template words are 64 bits and are written whole. The first
 flit of a word is held in a staging register together with its word address
@@ -208,11 +220,16 @@ and a valid bit. The second flit writes the whole word only if the staging
 register is valid and holds the same word address, and then clears the valid
 bit. A reset of clk_quarter clears the valid bit, so a lone second flit after
 it writes nothing and returns an error, and the master sends both flits again.
+Context and template words have a staging register each. A second flit that
+does not match leaves the staging register as it is, and a new first flit
+replaces the staged one.
 
 5.3 Register map
 ----------------
 
-The registers are listed below. Addresses are word addresses.
+The registers are listed below. Addresses are word addresses. Bits outside
+the stated fields read 0 and ignore writes. A write acknowledge carries the
+request's 32 data bits.
 
 ==================  ===========  ======  ====================================================
 Address             Name         Access  Description
@@ -227,7 +244,9 @@ Address             Name         Access  Description
                                          2 to 64 (reset 4)
 0x0006              END_TIMEOUT  RW      bits 15:0 clk_core cycles from confirm to end
                                          mark (reset 96)
-0x0007              STATUS       RW      bit 0 sync phase error, sticky; writing 1 clears
+0x0007              STATUS       RW      bit 0 sync phase error, sticky, cleared only by
+                                         writing 1 and by a reset of all three
+                                         core-derived domains
 0x0100 + 2n         CTX_LO(n)    RW      context word of ONU n, bits 31:0 (first flit)
 0x0101 + 2n         CTX_HI(n)    RW      context word of ONU n, bits 63:32 (second flit)
 0x1000 + 0x400q     TEMPLATE     WO      template q, page p, bin k:
@@ -291,8 +310,9 @@ The detector works on clk_core, one valid beat at a time, and uses symbols
 * ``P_b = p_b + p_(b-1) + p_(b-2) + p_(b-3)`` and ``R_b`` likewise from r.
 
 The delay line and the sums are cleared when a window opens. Counting beats
-from 0 at the first valid beat after the window opens, p_b and r_b are formed
-from beat 4 on, and P_b and R_b are tested from beat 7 on. The magnitude
+from 0 at the first valid beat whose time base has reached grant_start, p_b
+and r_b are formed from beat 4 on, and P_b and R_b are tested from beat 7 on.
+The window's end applies to the beats whose time base has reached it. The magnitude
 estimate is ``M_b = max(|Re P_b|, |Im P_b|) + (min(|Re P_b|, |Im P_b|) >> 1)``.
 Beat b passes threshold T when ``256 M_b > T_eff R_b`` with
 ``T_eff = (T G) >> 4``, where G is the ONU's threshold scale.
@@ -359,7 +379,7 @@ that the burst holds, and the four products are
 
 For each lag t (0 to 255) the energy is
 ``E[t] = sum over the four correlations of Re(c[t])^2 + Im(c[t])^2``. The
-strongest path is the lag with the largest energy, the lowest lag among equal
+strongest path is the lag with the largest energy, the lowest t among equal
 energies, following "A Burst Mode PN Acquisition Processor for Direct
 Sequence Spread-Spectrum", section 4.7. The burst is found when
 ``E >> 3`` is strictly greater than PEAK_THR, and rejected otherwise. The lag
@@ -381,19 +401,29 @@ rst_core_n     Ingress, capture buffer and detector return to idle. Beats
                symbol count. The grant whose window is open, or whose burst
                lies between its confirm and the end of its window load, is
                closed as aborted. Bursts already loaded finish normally.
-               Later grants are served as usual.
+               Later grants are served as usual. A window that opens while
+               rst_core_n is asserted is armed after the release, for the
+               rest of the window.
 rst_half_n     Correlator, peak search and result port return to idle. Every
                outstanding grant is closed as aborted, in grant order, from
-               the grant queue's record. The detector drops its burst.
+               the grant queue's record. The detector drops its burst. A
+               template write waiting for the dropped burst's page gets an
+               error response.
 rst_quarter_n  Grant port, configuration registers and the staging registers
                return to idle and reset values. Every outstanding grant is
                closed as aborted, in grant order, from the result port's
                record. The detector and correlator drop their bursts. A ring
-               request in the crossing is dropped without a response. The
-               context and template SRAMs keep their contents.
+               request in the crossing is dropped without a response, whether
+               or not it has taken effect. The context and template SRAMs
+               keep their contents.
 rst_ring_n     The ring node drops every flit, passing ones too, and sends
-               none. A request in the crossing is dropped without a response.
+               none. A request in the crossing is dropped without a response,
+               whether or not it has taken effect.
 =============  ==============================================================
+
+Where clk_half and clk_quarter are in reset together, each grant outstanding
+then gets an aborted result or none, in grant order, before any later grant's
+result.
 
 A result already sent is never repeated, and every accepted grant gets exactly
 one result.
@@ -405,8 +435,10 @@ from the first cycle after that is handled as in any other cycle, and one
 offered earlier is refused (``grant_ready`` low) or dropped (ring flits). The
 ring node also drops requests while it sees clk_quarter in reset, up to three
 clk_ring cycles after ``rst_quarter_n`` rises. A ring request can wait behind
-a template write to a held page for up to one burst (6.4 us), so the ring
-master's time-out must be longer than that.
+a template write to a held page for up to one burst, 6.4 us at LANES 4 (the
+block as built) and about 9.3 us at LANES 3 (design specification, section
+9), so the ring master's time-out must be longer than
+that.
 
 9. Requests that meet
 =====================
@@ -420,7 +452,8 @@ Context write and window opening of the     the window reads the old word; the w
 same ONU in one clk_quarter cycle           after it
 Context read and window opening             the window's read goes first; the ring read waits
 Template write to the page that a burst     the write waits until that burst's result is sent,
-holds                                       then takes effect and is acknowledged
+holds                                       then takes effect and is acknowledged, or gets an
+                                            error response if rst_half_n drops the burst
 Template write to a page no burst holds     takes effect in the first clk_half cycle in which
                                             the lanes do not use that template SRAM
 CONTROL write during a burst                the burst keeps the page it took
@@ -430,7 +463,12 @@ Grant accepted as a result is sent          independent; order of results is gra
 Window already closed when its grant        closed as not found without arming the detector
 reaches the detector
 Window opening while the detector or        the detector is armed when it is free, for the
-capture buffer is still busy                rest of the window
+capture buffer is still busy                rest of the window. The detector is free at most
+                                            300 clk_half cycles after the last post beat, or
+                                            after the previous burst's result when the
+                                            correlator was busy
 Two register writes, or a write and a       order is free; each is executed whole
 read, from different ring masters
+STATUS clear and a sync phase error in the  the bit stays set
+same clk_core cycle
 ==========================================  ===================================================

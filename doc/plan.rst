@@ -734,27 +734,36 @@ of LANES.
 ========================================  =======  =======  =======
 Step (half-rate cycles)                   LANES 3  LANES 4  LANES 5
 ========================================  =======  =======  =======
-Confirm to window load                    52       52       52
-Window load and rotation                  274      274      274
+Confirm to window load                    60       60       60
+Window load and rotation                  273      273      273
 Forward transforms (8 x 135)              1,080    1,080    1,080
 Products                                  524      262      262
 Inverse transforms (8 x 135 each)         2,160    1,080    1,080
-Energy and peak search                    524      262      262
-Result port                               2        2        2
-Total                                     4,616    3,012    3,012
+Energy and peak search                    518      262      262
+Last step and result port                 4        4        4
+Total                                     4,619    3,021    3,021
 Against 3,040                             fails    passes   passes
 ========================================  =======  =======  =======
 
-The first row is the longest wait for the end mark at the reset value of
-END_TIMEOUT (96 clk_core cycles, 48 half-rate cycles), the four beats of the
-reset value of POST_BEATS and the handshake. At LANES 3, lane 0 computes two
+The count runs from the clk_core edge at which the confirm beat is sampled
+to the clk_half edge at which ``result_valid`` rises, for the latest end mark
+that the reset value of END_TIMEOUT allows and the correlator idle. The first
+row is that wait for the end mark (96 clk_core cycles, 48 half-rate cycles),
+the 19 stages of the end test, the capture buffer's freeze and the
+handshake. The four post beats of the reset value of POST_BEATS are written
+while the end test decides, so they add nothing. The last row is the
+correlator's two-cycle final step and the result port's wait for an edge
+shared with clk_quarter. The count assumes a valid beat in every clk_core
+cycle after the end mark; the result waits for beats b+1, b+2 and the post
+beats however late they come. At LANES 3, lane 0 computes two
 products and transforms both. The count then exceeds even the 3,200 bound by
 44%, and the workload run at LANES 3 loses bursts (run r01). At LANES 5 the fifth lane has no product in this
 schedule and the count is that of LANES 4. The block is therefore built with
-LANES 4 and 21 SRAMs. Its count of about 3,010 in the worst case is 6% under
+LANES 4 and 21 SRAMs. Its count of 3,021 in the worst case is 6% under
 the bound, and the workload run measures 2,997 (run r04). The workload run measures the count
-(``FIGURE burst_cycles``), which the sign-off goal ``bench_burst_cycles``
-holds to 3,200.
+(``FIGURE burst_cycles``) from the cycle in which the bench drives the
+confirm beat, so it can read one cycle more than the count above. The
+sign-off goal ``bench_burst_cycles`` holds it to 3,200.
 
 10. Power and static IR drop
 ============================
@@ -797,7 +806,7 @@ Figure                          Estimate            Measured by
 Placed cells                    about 50,000        82,662 at the first placement (run r03)
 Standard-cell area              7,000 to 8,500 um2  10,395 um2 at synthesis (run r02)
 Utilization                     49.3%               49.6% at the floorplan (run r03)
-Burst cycles                    about 3,010         2,997 in the bench workload run (run r04)
+Burst cycles                    3,021               2,997 in the bench workload run (run r04)
 Logic power                     7.8 mW              sign-off power check on the workload activity
 Static IR drop                  within 3%           sign-off IR check
 Pin to divided tree root        about 122 ps        242.5 ps at SS after the clock tree (run r06, before
