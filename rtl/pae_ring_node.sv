@@ -27,10 +27,19 @@ module pae_ring_node (
   logic        is_request;
   logic        consume;
   logic        forward;
+  logic        take;
+  logic        crossing_free;
   logic        accept;
+  logic        launch;
+  logic        hold;
   logic [63:0] forward_data;
   logic        response_pending;
   logic [63:0] response_flit;
+  logic        first_valid;
+  logic        second_valid;
+  logic [59:0] first_flit;
+  logic [59:0] second_flit;
+  logic        kept_valid;
 
   pae_sync_cell u_ack_sync (
     .clk (clk_ring),
@@ -49,10 +58,15 @@ module pae_ring_node (
   assign forward      = ring_in_valid & ~consume;
   assign forward_data = is_request ? {opcode, hops - 4'd1, ring_in_data[55:0]} : ring_in_data;
 
-  // A consumed request is dropped if the crossing is still busy. The master
-  // repeats it after its time-out.
-  assign accept = consume & ~ring_reset & ~quarter_reset_ring
-                & ~cross_req & ~ack_seen & ~response_pending;
+  // A request taken while the crossing is busy, or behind another one, waits
+  // in the first or second waiting register. Each ring master keeps one
+  // request outstanding, so two registers serve two masters even while the
+  // crossing finishes its return to zero after a response has left.
+  assign take          = consume & ~ring_reset & ~quarter_reset_ring;
+  assign crossing_free = ~cross_req & ~ack_seen & ~response_pending & ~quarter_reset_ring;
+  assign accept        = take & crossing_free & ~first_valid;
+  assign launch        = crossing_free & first_valid;
+  assign hold          = take & ~accept;
 
   // ---------------------------------------------------------------------------
   // Output flit
@@ -86,7 +100,7 @@ module pae_ring_node (
     end else begin
       if (quarter_reset_ring) begin
         cross_req <= 1'b0;
-      end else if (accept) begin
+      end else if (accept || launch) begin
         cross_req <= 1'b1;
       end else if (cross_req && ack_seen) begin
         cross_req        <= 1'b0;
@@ -102,6 +116,38 @@ module pae_ring_node (
   always_ff @(posedge clk_ring) begin
     if (accept) begin
       cross_flit <= {opcode, ring_in_data[55:0]};
+    end else if (launch) begin
+      cross_flit <= first_flit;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Waiting requests
+  // ---------------------------------------------------------------------------
+
+  // Queue after a launch, before the new request
+  assign kept_valid = launch ? second_valid : first_valid;
+
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      first_valid  <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid  <= kept_valid | hold;
+      second_valid <= (second_valid & ~launch) | (hold & kept_valid);
+    end
+  end
+
+  // A request that finds both registers full replaces the second one. That
+  // happens only with more ring masters than the node serves.
+  always_ff @(posedge clk_ring) begin
+    if (hold && !kept_valid) begin
+      first_flit <= {opcode, ring_in_data[55:0]};
+    end else if (launch) begin
+      first_flit <= second_flit;
+    end
+    if (hold && kept_valid) begin
+      second_flit <= {opcode, ring_in_data[55:0]};
     end
   end
 

@@ -780,6 +780,10 @@ module pae_tb;
   logic [63:0] forward_flit  [$];
   longint      forward_sent  [$];
 
+  // Tags of the requests that ring_masters has sent, and their responses
+  bit          master_waiting   [logic [7:0]];
+  logic [63:0] master_responses [$];
+
   function automatic logic [63:0] make_flit(logic [3:0] opcode, logic [15:0] address, logic [31:0] data);
     return {opcode, 4'd0, 8'd0, address, data};
   endfunction
@@ -853,6 +857,9 @@ module pae_tb;
           response_seen  = 1'b1;
           response_flit  = flit;
           response_cycle = cycle;
+        end else if (flit[63] && master_waiting.exists(flit[55:48])) begin
+          master_waiting.delete(flit[55:48]);
+          master_responses.push_back(flit);
         end else begin
           fail($sformatf("unexpected flit %h on ring_out", flit));
         end
@@ -1652,6 +1659,137 @@ module pae_tb;
     end
   endtask
 
+  // Requests of two ring masters that meet at the node. Master 0 reads ID.
+  // Master 1 writes DET_THR with its configured value and reads it back, in
+  // turn. Flits for other nodes come from further upstream and take the slot
+  // first, then master 0, then master 1. A master sends its next request at
+  // the clk_ring edge that follows its response, the round trip of a
+  // two-node ring. Every request must be answered, in either order, within
+  // MEET_WAIT clk_ring cycles. Starts are in clk_ring cycles, and a master
+  // that is ready in the same cycle as one upstream of it sends a cycle later.
+  localparam longint MEET_WAIT = 100;
+
+  task automatic ring_masters(int first_count, longint first_start, int second_count, longint second_start,
+                              longint passing_start, int passing_count, string what);
+    int          count    [2];
+    longint      start    [2];
+    int          sent     [2];
+    bit          waiting  [2];
+    logic [63:0] request  [2];
+    longint      sent_at  [2];
+    longint      begin_cycle;
+    logic [63:0] response;
+    logic [31:0] threshold;
+    bit          matched;
+    bit          slot_taken;
+
+    count[0]  = first_count;
+    count[1]  = second_count;
+    start[0]  = first_start;
+    start[1]  = second_start;
+    threshold = config_value(REG_DET_THR, 32'h60);
+    for (int m = 0; m < 2; m++) begin
+      sent[m]    = 0;
+      waiting[m] = 1'b0;
+    end
+
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    @(negedge clk_ring);
+    begin_cycle = ring_cycle;
+
+    forever begin
+      // Let the monitor take this edge's flit first
+      #1;
+
+      // Responses
+      while (master_responses.size() > 0) begin
+        response = master_responses.pop_front();
+        matched  = 1'b0;
+        for (int m = 0; m < 2; m++) begin
+          if (waiting[m] && response[55:48] == request[m][55:48]) begin
+            matched    = 1'b1;
+            waiting[m] = 1'b0;
+            if (request[m][63:60] == OP_WRITE) begin
+              check_response(request[m], response, OP_WRITE_ACK);
+            end else begin
+              check_response(request[m], response, OP_READ_DATA);
+              if (response[31:0] != ((m == 0) ? ID_VALUE : threshold)) begin
+                fail($sformatf("%s: ring request %h read %h", what, request[m], response[31:0]));
+              end
+            end
+          end
+        end
+        if (!matched) fail($sformatf("%s: response %h matches no request", what, response));
+      end
+
+      // Lost requests
+      for (int m = 0; m < 2; m++) begin
+        if (waiting[m] && ring_cycle - sent_at[m] > MEET_WAIT) begin
+          fail($sformatf("%s: no response to ring request %h of master %0d, request %0d of %0d",
+                         what, request[m], m, sent[m], count[m]));
+          master_waiting.delete(request[m][55:48]);
+          waiting[m] = 1'b0;
+        end
+      end
+      if (sent[0] == count[0] && sent[1] == count[1] && !waiting[0] && !waiting[1] &&
+          ring_cycle - begin_cycle >= passing_start + passing_count) break;
+
+      // Next slot
+      slot_taken    = 1'b0;
+      ring_in_valid = 1'b0;
+      if (ring_cycle - begin_cycle >= passing_start &&
+          ring_cycle - begin_cycle < passing_start + passing_count) begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = {OP_WRITE, 4'd1, 8'hF0 + 8'(ring_cycle % 16), REG_CONTROL, 32'(ring_cycle)};
+        forward_flit.push_back(forward_form(ring_in_data));
+        forward_sent.push_back(ring_cycle);
+        slot_taken = 1'b1;
+      end
+      for (int m = 0; m < 2; m++) begin
+        if (!slot_taken && !waiting[m] && sent[m] < count[m] && ring_cycle - begin_cycle >= start[m]) begin
+          if (m == 0) begin
+            request[m] = make_flit(OP_READ, REG_ID, 32'd0);
+          end else if (sent[m] % 2 == 0) begin
+            request[m] = make_flit(OP_WRITE, REG_DET_THR, threshold);
+          end else begin
+            request[m] = make_flit(OP_READ, REG_DET_THR, 32'd0);
+          end
+          request[m][55:48] = next_tag;
+          next_tag          = (next_tag == 8'hDF) ? 8'h00 : next_tag + 8'h01;
+          master_waiting[request[m][55:48]] = 1'b1;
+          ring_in_valid = 1'b1;
+          ring_in_data  = request[m];
+          sent_at[m]    = ring_cycle;
+          sent[m]       = sent[m] + 1;
+          waiting[m]    = 1'b1;
+          slot_taken    = 1'b1;
+        end
+      end
+
+      @(negedge clk_ring);
+    end
+
+    ring_in_valid = 1'b0;
+    ring_busy     = 1'b0;
+  endtask
+
+  // Requests that reach the node while it is busy
+  task automatic run_ring_meets();
+    for (int apart = 0; apart < 16; apart++) begin
+      ring_masters(1, 0, 1, apart, 0, 0, $sformatf("master 1 ready %0d clk_ring cycles after master 0", apart));
+      ring_masters(1, apart, 1, 0, 0, 0, $sformatf("master 0 ready %0d clk_ring cycles after master 1", apart));
+    end
+    for (int apart = 0; apart < 8; apart++) begin
+      ring_masters(6, 0, 6, apart, 0, 0, $sformatf("two masters back to back, %0d cycles apart", apart));
+    end
+    ring_masters(40, 0, 0, 0, 0, 0, "one master back to back");
+
+    // The first response waits behind passing flits while the second
+    // request waits for the crossing
+    ring_masters(1, 0, 1, 0, 2, 24, "two requests followed by passing flits");
+  endtask
+
   task automatic run_ring();
     logic [31:0] previous;
     logic [31:0] low;
@@ -1783,6 +1921,9 @@ module pae_tb;
     reg_expect(REG_CONTROL, config_value(REG_CONTROL, 32'd0), "CONTROL read back");
     reg_expect(REG_DET_THR, config_value(REG_DET_THR, 32'h60), "DET_THR read back");
     reg_expect(context_low(onu_before), config_value(context_low(onu_before), 32'd0), "context of grant 2");
+
+    // Two masters meeting at the node
+    run_ring_meets();
   endtask
 
   // Sync pulses and a core reset
