@@ -7,6 +7,7 @@
     "rtl/pae_sram_128x64.sv",
     "rtl/pae_sram_256x64.sv",
     "rtl/pae_reset_sync.sv",
+    "rtl/pae_clock_divider.sv",
     "rtl/pae_clock_control.sv",
     "rtl/pae_ingress.sv",
     "rtl/pae_capture.sv",

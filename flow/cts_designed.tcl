@@ -28,7 +28,7 @@ proc net_driver {net} {
 # bypass mux, the divider flop behind its B1 pin and the two-buffer bypass
 # leg behind its A1 pin. The divider flops are all flops of the divider
 # registers, not only those that drive a mux.
-set divider_pattern {^u_clock_control\.(half|quarter)_divider}
+set divider_pattern {^u_clock_control\.u_divider\.(half|quarter)_divider}
 set core_net [[$block findBTerm [get_full_name [get_property [get_clocks clk_core] sources]]] getNet]
 set divided_clocks {clk_half clk_quarter}
 set divided_nets [dict create]

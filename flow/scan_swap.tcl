@@ -19,7 +19,7 @@ set db [ord::get_db]
 # The divider flops are clock generation and stay out of the chains. The
 # phase simulation and the bypass test them, and a scan flop's mux would
 # sit in the divided clocks' path.
-set divider_pattern {^u_clock_control\.(half|quarter)_divider}
+set divider_pattern {^u_clock_control\.u_divider\.(half|quarter)_divider}
 
 set swapped 0
 set kept {}

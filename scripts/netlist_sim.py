@@ -18,6 +18,7 @@ LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 LIB_GROUPS = ["AO_{}_TT_nldm_211120.lib.gz", "INVBUF_{}_TT_nldm_220122.lib.gz",
               "OA_{}_TT_nldm_211120.lib.gz", "SIMPLE_{}_TT_nldm_211120.lib.gz",
               "SEQ_{}_TT_nldm_220123.lib"]
+DIVIDER_SCOPE = "u_clock_control.u_divider"
 DIVIDER_FLOPS = ["half_divider", "quarter_divider[0]", "quarter_divider[1]"]
 DIVIDER_MODELS = {"DFFHQN": "pae_divider_flop", "SDFH": "pae_divider_scan_flop"}
 STARTS = [("seed1", ["+verilator+rand+reset+2", "+verilator+seed+1"]),
@@ -67,17 +68,17 @@ def write_models(out):
 def rewrite_dividers(text):
     for register in DIVIDER_FLOPS:
         escaped = re.escape(register).replace(r"\[", r"\\?\[").replace(r"\]", r"\\?\]")
-        pattern = re.compile(r"^(\s*)(\S+)(\s+\\u_clock_control\." + escaped + r"(?:\$\S*)?\s*\()",
+        pattern = re.compile(r"^(\s*)(\S+)(\s+\\" + re.escape(DIVIDER_SCOPE + ".") + escaped + r"(?:\$\S*)?\s*\()",
                              re.MULTILINE)
         matches = pattern.findall(text)
         if len(matches) != 1:
-            fail(f"expected one flop for u_clock_control.{register}, found {len(matches)}")
+            fail(f"expected one flop for {DIVIDER_SCOPE}.{register}, found {len(matches)}")
         cell = matches[0][1]
         model = next((model for prefix, model in DIVIDER_MODELS.items() if cell.startswith(prefix)), None)
         if not model:
-            fail(f"u_clock_control.{register} is a {cell}, which has no divider model")
+            fail(f"{DIVIDER_SCOPE}.{register} is a {cell}, which has no divider model")
         text = pattern.sub(lambda match: match.group(1) + model + match.group(3), text)
-        print(f"  u_clock_control.{register:20s} {cell} -> {model}")
+        print(f"  {DIVIDER_SCOPE}.{register:20s} {cell} -> {model}")
     return text
 
 

@@ -33,8 +33,8 @@ RUNS = [(f"offset {offset}", offset, "none") for offset in range(SYNC_PERIOD)] +
 # common reset lasts instead of at the sync pulse, so they start at the release
 BREAKS = {
     "divider-load": ("rtl/pae_clock_control.sv",
-                     "    if (load) begin\n      half_divider    = 1'b1;",
-                     "    if (clock_reset) begin\n      half_divider    = 1'b1;"),
+                     "    .load                (load),",
+                     "    .load                (clock_reset),"),
 }
 
 NUMBER = r"-?\d+"

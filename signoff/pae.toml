@@ -122,5 +122,5 @@ reason = "the request flit changes only on the edge that raises cross_req and th
 # registers before those update. Written back by Yosys they become ordinary
 # flops, and every clk_half and clk_quarter register then races clk_core.
 [[mutants.keep]]
-module = "pae_clock_control"
-reason = "its divider flops need blocking assignments in simulation"
+module = "pae_clock_divider"
+reason = "it holds only the three divider flops, whose blocking assignments must stay as written in simulation"
