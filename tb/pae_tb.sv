@@ -731,8 +731,17 @@ module pae_tb;
     if (rx_valid) beats_sent = beats_sent + 1;
   endfunction
 
+  // A train sends a pulse every SYNC_SPACING cycles from its first to its last
+  localparam longint SYNC_SPACING = 16;
+  longint sync_train_first = -1;
+  longint sync_train_last  = -1;
+
   function automatic void drive_sync();
     sync_in = (cycle == sync_at) ? 1'b1 : 1'b0;
+    if (cycle >= sync_train_first && cycle <= sync_train_last &&
+        (cycle - sync_train_first) % SYNC_SPACING == 0) begin
+      sync_in = 1'b1;
+    end
   endfunction
 
   // grant_ready must be low while the grant port is in reset. Four
@@ -1067,6 +1076,25 @@ module pae_tb;
   // Start-up and traffic
   // ===========================================================================
 
+  // Power-up of the sync run. The resets are released one at a time, eight
+  // cycles after a pulse of a running train and 80 cycles apart, so the time
+  // base counts from the last pulse before rst_quarter_n rises.
+  localparam longint RELEASE_SPACING = 80;
+
+  task automatic staggered_release();
+    longint first;
+    first            = sync_at + 3 * SYNC_SPACING;
+    sync_train_first = first;
+    sync_train_last  = first + 14 * SYNC_SPACING;
+    while (cycle < first + 8) @(negedge clk_core);
+    rst_quarter_n = 1'b1;
+    while (cycle < first + 8 + RELEASE_SPACING) @(negedge clk_core);
+    rst_half_n = 1'b1;
+    while (cycle < first + 8 + 2 * RELEASE_SPACING) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    while (cycle < sync_train_last + 8) @(negedge clk_core);
+  endtask
+
   task automatic start_up();
     logic [31:0] data;
 
@@ -1076,9 +1104,13 @@ module pae_tb;
     repeat (40) @(negedge clk_core);
 
     // Release
-    rst_core_n    = 1'b1;
-    rst_half_n    = 1'b1;
-    rst_quarter_n = 1'b1;
+    if (test_name == "sync") begin
+      staggered_release();
+    end else begin
+      rst_core_n    = 1'b1;
+      rst_half_n    = 1'b1;
+      rst_quarter_n = 1'b1;
+    end
     @(negedge clk_ring);
     rst_ring_n    = 1'b1;
     repeat (4) @(negedge clk_ring);
@@ -1816,12 +1848,44 @@ module pae_tb;
       reg_expect(REG_STATUS, 32'd0, "STATUS after clearing again");
     end
     if (!sync_error_model) fail("bench sent no sync pulse out of phase");
+
+    // Two of the three core-derived resets
+    run_pair_reset();
+  endtask
+
+  // rst_core_n and rst_half_n low together while sync pulses run every 16
+  // cycles. rst_quarter_n stays high, so every pulse only checks the phase,
+  // and the time base and symbol count run on through the reset: the found
+  // results after it carry the symbol count with every beat counted, and
+  // their windows open on the time base that the bench keeps.
+  task automatic run_pair_reset();
+    longint first;
+    at_offset(pair_train_offset - 8, 0, "pair reset");
+    first = stream_start + pair_train_offset;
+    if (phase != (pair_train_offset - 8) % 4) fail("pair reset train is not in phase");
+    sync_train_first = first;
+    sync_train_last  = first + (PAIR_PULSES - 1) * SYNC_SPACING;
+    core_assert_at   = first + PAIR_ASSERT;
+    half_assert_at   = first + PAIR_ASSERT;
+    core_release_at  = first + PAIR_RELEASE;
+    half_release_at  = first + PAIR_RELEASE;
+    while (cycle < sync_train_last + 8) @(negedge clk_core);
+    reg_expect(REG_STATUS, 32'd0, "STATUS after sync pulses during rst_core_n and rst_half_n");
   endtask
 
   longint sync_reset_offset = -1;
+  longint pair_train_offset = -1;
+
+  // Pair reset timing in core cycles from the first pulse of its train
+  localparam longint PAIR_ASSERT  = 40;
+  localparam longint PAIR_RELEASE = 136;
+  localparam int     PAIR_PULSES  = 12;
 
   function automatic void build_sync_list();
     longint middle;
+    longint first_beat;
+    longint close;
+    longint pair_at;
     build_plain_list();
     middle = (window_close(3) + window_open(4)) / 2;
     if (window_open(4) - window_close(3) < 3000) begin
@@ -1830,6 +1894,32 @@ module pae_tb;
     end
     for (longint offset = middle - 2; offset <= middle + 20; offset++) add_extra_beat(offset);
     sync_reset_offset = middle;
+
+    // Window 0 opens eight clk_quarter cycles before its burst, so a time
+    // base that lags the staggered power-up's pulses misses the preamble.
+    first_beat = -1;
+    for (int i = 0; i < beat_count && first_beat < 0; i++) begin
+      if (beat_time[i] >= window_open(0)) first_beat = beat_time[i];
+    end
+    close          = window_close(0);
+    list_start[0]  = (first_beat - 32) / 4;
+    list_length[0] = int'(close / 4 - list_start[0]);
+    if (first_beat < 0 || list_start[0] < 8 || window_open(0) >= first_beat) begin
+      fail("window 0 cannot be moved next to its burst");
+      return;
+    end
+
+    // rst_core_n and rst_half_n together after window 5, with beats during
+    // the reset. The train starts in clk_core phase 1 of the stream, so its
+    // pulses are sampled in phase 2. Later grants wait for the release.
+    if (list_count < 8 || window_open(6) - window_close(5) < 3000) begin
+      fail("no idle gap between windows 5 and 6 for the pair reset");
+      return;
+    end
+    pair_train_offset = ((window_close(5) + 600) / 4) * 4 + 1;
+    pair_at           = pair_train_offset + PAIR_ASSERT;
+    for (longint offset = pair_at + 8; offset < pair_at + 24; offset++) add_extra_beat(offset);
+    for (int g = 6; g < list_count; g++) list_hold[g] = pair_train_offset + PAIR_RELEASE + 16;
   endfunction
 
   // Second case in the same run. The symbol count runs on from the first
