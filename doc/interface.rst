@@ -199,9 +199,12 @@ set) and any flit with an unknown opcode are forwarded unchanged. A forwarded
 flit leaves one clk_ring cycle after it arrived. The node's own response is
 sent in the first cycle in which no flit is being forwarded.
 
-The ring master keeps one request outstanding for each node and repeats it
-after a time-out. Every request is idempotent: addresses are explicit, there
-is no auto-increment and no register clears on read.
+At most two ring masters may send requests to the node, and each keeps at
+most one request outstanding for it. A request that reaches the node while
+an earlier one is still in the crossing waits at the node, which holds up to
+two and executes them in the order in which they arrived. The ring master
+repeats a request after a time-out. Every request is idempotent: addresses
+are explicit, there is no auto-increment and no register clears on read.
 
 5.2 Request handling
 --------------------
@@ -414,11 +417,13 @@ rst_quarter_n  Grant port, configuration registers and the staging registers
                closed as aborted, in grant order, from the result port's
                record. The detector and correlator drop their bursts. A ring
                request in the crossing is dropped without a response, whether
-               or not it has taken effect. The context and template SRAMs
+               or not it has taken effect, and requests waiting at the node
+               are executed after the reset. The context and template SRAMs
                keep their contents.
 rst_ring_n     The ring node drops every flit, passing ones too, and sends
-               none. A request in the crossing is dropped without a response,
-               whether or not it has taken effect.
+               none. A request in the crossing or waiting at the node is
+               dropped without a response, whether or not it has taken
+               effect.
 =============  ==============================================================
 
 Where clk_half and clk_quarter are in reset together, each grant outstanding
@@ -433,7 +438,8 @@ after its reset pin rises, because each pin passes a two-flop synchronizer
 (clk_half leaves it on an edge shared with clk_quarter). A transfer offered
 from the first cycle after that is handled as in any other cycle, and one
 offered earlier is refused (``grant_ready`` low) or dropped (ring flits). The
-ring node also drops requests while it sees clk_quarter in reset, up to three
+ring node also drops requests that reach it while it sees clk_quarter in
+reset, up to three
 clk_ring cycles after ``rst_quarter_n`` rises. A ring request can wait behind
 a template write to a held page for up to one burst, 6.4 us at LANES 4 (the
 block as built) and about 9.3 us at LANES 3 (design specification, section

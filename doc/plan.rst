@@ -30,7 +30,8 @@ The units are listed below with their clocks and files.
 Unit                     Clock        Files
 =======================  ===========  =============================================
 Top                      all          pae.sv
-Clock control            clk_core     pae_clock_control.sv, pae_clock_mux.sv
+Clock control            clk_core     pae_clock_control.sv, pae_clock_divider.sv,
+                                      pae_clock_mux.sv
 Reset synchronizers      each         pae_reset_sync.sv, pae_sync_cell.sv
 Ingress                  clk_core     pae_ingress.sv
 Capture buffer           clk_core     pae_capture.sv, pae_sram_128x64.sv
@@ -197,7 +198,8 @@ Cell                         Kit cell                     Role
 Generation buffer            BUFx12f, SLVT                Takes clk_core from the pin to the dividers and
                                                           the bypass legs. The clk_core tree has a root
                                                           buffer of its own on the pin.
-Divider flip-flops (3)       DFFHQNx1, SLVT, no scan      half_divider, quarter_divider[1:0]. Each holds
+Divider flip-flops (3)       DFFHQNx1, SLVT, no scan      half_divider, quarter_divider[1:0] in
+                                                          u_clock_control.u_divider. Each holds
                                                           its clock inverted, so QN is the clock and no
                                                           inverter lies in the clock path.
 Bypass leg (2 per mux)       BUFx2, LVT                   clk_core to the mux in ``shift``, matched to the
