@@ -65,6 +65,7 @@ module pae_grant_port (
   logic [3:0]  entry_armed;
   logic [3:0]  entry_valid;
 
+  logic        ready_held;
   logic [1:0]  head;
   logic [1:0]  slot;
   logic [2:0]  count;
@@ -94,6 +95,11 @@ module pae_grant_port (
   logic        open_now;
   logic        arm_done;
   logic        arm_entry_live;
+
+  // The synchronized reset rises one clk_quarter edge before the queue
+  // registers see it, so it also gates the port directly. Both are flops on
+  // clk_quarter, so grant_ready changes only after a clk_quarter edge.
+  assign grant_ready = ready_held & ~quarter_reset;
 
   assign tail        = head + count[1:0];
   assign accept      = grant_valid & grant_ready;
@@ -190,7 +196,7 @@ module pae_grant_port (
       entry_aborted   <= 4'b0000;
       entry_armed     <= 4'b0000;
       half_reset_seen <= 1'b0;
-      grant_ready     <= 1'b0;
+      ready_held      <= 1'b0;
     end else begin
       head            <= head + {1'b0, pop};
       count           <= count_next;
@@ -198,7 +204,7 @@ module pae_grant_port (
       entry_aborted   <= aborted_next;
       entry_armed     <= armed_next;
       half_reset_seen <= half_reset;
-      grant_ready     <= (count_next != 3'd4) & ~replay_found & ~half_reset & ~orphans_pending;
+      ready_held      <= (count_next != 3'd4) & ~replay_found & ~half_reset & ~orphans_pending;
       if (accept) begin
         next_tag <= next_tag + 3'd1;
       end

@@ -138,8 +138,10 @@ module pae_result_port (
     return position - first;
   endfunction
 
-  // Quarter-rate levels are taken once, at the phase-2 edge
-  assign take_levels = ~next_common & ~quarter_reset;
+  // Quarter-rate levels are taken once, at the phase-2 edge. A push in the
+  // first cycle of a clk_quarter reset is a grant accepted at the edge at
+  // which the reset took hold, so it is entered as an aborted orphan.
+  assign take_levels = ~next_common;
   assign take_push   = take_levels & push_valid;
   assign take_close  = take_levels & close_valid;
   assign take_done   = done_req & ~done_ack;
@@ -171,7 +173,7 @@ module pae_result_port (
       end
     end
     if (take_push) begin
-      status_next[tail] = push_aborted ? STATUS_ABORTED : STATUS_OPEN;
+      status_next[tail] = (push_aborted | quarter_reset) ? STATUS_ABORTED : STATUS_OPEN;
     end
   end
 
@@ -193,7 +195,7 @@ module pae_result_port (
         entry_orphan <= 4'b1111;
       end
       if (take_push) begin
-        entry_orphan[tail] <= 1'b0;
+        entry_orphan[tail] <= quarter_reset;
       end
     end
   end

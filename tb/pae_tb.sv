@@ -1431,6 +1431,79 @@ module pae_tb;
     end
   endtask
 
+  // Quarter resets against grants offered on consecutive clk_quarter edges.
+  // Each round offers five grants from edge 1 on, with windows far ahead,
+  // and drops rst_quarter_n in the clk_quarter cycle before edge 0 to 3, in
+  // each of its four clk_core cycles. The pin falls between clk_core edges,
+  // so the first synchronizer stage takes it at the next clk_quarter edge and
+  // the grant port is in reset from the third edge after the fall. Grants
+  // accepted before that are aborted and the later ones are served.
+  localparam int     QUARTER_ROUNDS  = 16;
+  localparam int     ROUND_GRANTS    = 5;
+  localparam longint ROUND_SPACING   = 1200;
+  localparam longint ROUND_RESET     = 40;
+
+  int     round_first [QUARTER_ROUNDS];
+  longint round_start = -1;
+
+  function automatic void add_quarter_rounds();
+    longint offer;
+    round_start = ((last_stream_offset() + RESULT_WAIT + 1000) / 4) * 4;
+    for (int r = 0; r < QUARTER_ROUNDS; r++) begin
+      offer          = round_start + r * ROUND_SPACING;
+      round_first[r] = list_count;
+      for (int i = 0; i < ROUND_GRANTS; i++) begin
+        list_add(list_onu[(r + i) % 8], (offer + 600) / 4, 16, '0, -1, EXPECT_NOT_FOUND, 1'b0);
+      end
+      list_hold[round_first[r]] = offer;
+    end
+  endfunction
+
+  task automatic run_quarter_rounds();
+    longint offer;
+    longint fall;
+    int     edges;
+    int     taken;
+    int     at_hold;
+
+    for (int r = 0; r < QUARTER_ROUNDS; r++) begin
+      offer = round_start + r * ROUND_SPACING;
+      fall  = offer + 4 * (r % 4 - 1) + r / 4;
+      at_offset(fall - 8, 4, "grant round");
+      if (grant_next != round_first[r] || accepted.size() != 0) begin
+        fail($sformatf("round %0d: grants of the previous round still outstanding", r));
+      end
+      quarter_assert_at  = stream_start + fall;
+      quarter_release_at = stream_start + fall + ROUND_RESET;
+
+      // Edges and acceptances while the pin is low
+      edges   = 0;
+      taken   = accepted_total;
+      at_hold = 0;
+      while (cycle < quarter_release_at) begin
+        @(negedge clk_core);
+        #(period_ns / 4.0);
+        if (cycle > quarter_assert_at && phase == 0) edges = edges + 1;
+        if (accepted_total != taken) begin
+          if (edges >= 3) begin
+            fail($sformatf("round %0d: grant %0d accepted at clk_quarter edge %0d after rst_quarter_n fell",
+                           r, accepted[accepted.size() - 1], edges));
+          end
+          if (edges == 2) at_hold = 1;
+          taken = accepted_total;
+        end
+      end
+      if (!at_hold) fail($sformatf("round %0d: no grant accepted at the edge at which the reset takes hold", r));
+    end
+
+    wait (grant_next >= list_count);
+    for (int r = 0; r < QUARTER_ROUNDS; r++) begin
+      for (int i = 0; i < ROUND_GRANTS; i++) begin
+        if (list_kind[round_first[r] + i] == EXPECT_SKIPPED) fail($sformatf("round %0d: grant %0d skipped", r, i));
+      end
+    end
+  endtask
+
   // Quarter reset with a staged word
   task automatic run_reset_quarter();
     logic [31:0] data;
@@ -1497,6 +1570,8 @@ module pae_tb;
         fail($sformatf("registers restored after window %0d opened", g));
       end
     end
+
+    run_quarter_rounds();
   endtask
 
   // Ring reset during a held-page write
@@ -1912,7 +1987,12 @@ module pae_tb;
         skip_allowed = 1'b1;
         if (!beat_at(list_confirm[2] + 308)) add_extra_beat(list_confirm[2] + 308);
       end
-      "reset_quarter", "reset_ring": begin
+      "reset_quarter": begin
+        build_plain_list();
+        add_quarter_rounds();
+        skip_allowed = 1'b1;
+      end
+      "reset_ring": begin
         build_plain_list();
         skip_allowed = 1'b1;
       end
