@@ -323,6 +323,7 @@ module pae #(
     .arm_ack         (arm_ack),
     .arm_tag         (arm_tag),
     .burst_req       (burst_req),
+    .burst_ack       (burst_ack),
     .burst_tag       (burst_tag),
     .done_req        (done_req),
     .done_ack        (done_ack),

@@ -24,6 +24,7 @@ module pae_result_port (
   input  logic         arm_ack,
   input  logic [2:0]   arm_tag,
   input  logic         burst_req,
+  input  logic         burst_ack,
   input  logic [2:0]   burst_tag,
 
   input  logic         done_req,
@@ -57,7 +58,9 @@ module pae_result_port (
 
   // This tracker must see a core reset to report it, so it runs on the
   // half-rate and quarter-rate resets instead. It holds the tag that the
-  // detector accepted until the detector hands the burst on or ends it.
+  // detector accepted until the correlator acknowledges the burst or the
+  // detector ends it. The correlator reports an abort only for a burst that
+  // it is loading, so a burst still waiting for it is closed from here.
   logic       drop_any;
   logic       arm_ack_seen;
   logic       armed;
@@ -69,9 +72,7 @@ module pae_result_port (
 
   assign drop_any = half_reset | quarter_reset;
 
-  // A burst request counts only on an edge shared with clk_half, where the
-  // correlator samples it too.
-  assign armed_ends = (burst_req & phase[0] & (burst_tag == armed_tag))
+  assign armed_ends = (burst_req & burst_ack & (burst_tag == armed_tag))
                     | (done_req & done_ack & (done_tag == armed_tag));
 
   always_ff @(posedge clk_core) begin

@@ -1225,6 +1225,8 @@ module pae_tb;
     at_offset(release_at + 2, 4, "end of the shortest core reset");
     wait (rst_core_n === 1'b1);
 
+    run_core_handover();
+
     // The clk_quarter reset below would close a lost grant as aborted, so
     // the waiting window's result must be in by then.
     wait_offset(quiet_start);
@@ -1334,6 +1336,133 @@ module pae_tb;
     end
     return beat_time[next];
   endfunction
+
+  // Core resets around the hand-over of a captured burst to the correlator.
+  // In each busy round burst A is in the correlator while burst B is
+  // captured and waits, and a core reset drops B before A's result. The
+  // next round's A is then served as usual. In each idle round one burst
+  // meets an idle correlator and a core reset falls 0 to 63 cycles after
+  // its last post beat. Every burst is a copy of burst 3.
+  localparam logic [15:0] REG_POST_BEATS = 16'h0005;
+
+  localparam int     BUSY_ROUNDS  = 4;
+  localparam longint BUSY_GAP     = 2400;
+  localparam longint BUSY_SPACING = 7200;
+  localparam int     IDLE_ROUNDS  = 64;
+  localparam longint IDLE_SPACING = 512;
+
+  longint busy_reset_after [BUSY_ROUNDS] = '{40, 330, 1700, 3200};
+
+  int busy_first = -1;
+  int idle_first = -1;
+
+  // Copy of burst 3 from copy_start, with a window from 128 cycles before it
+  // to 128 cycles after its last beat
+  function automatic void add_burst_copy(longint copy_start, int kind);
+    int           source;
+    int           first;
+    int           last;
+    int           copied;
+    longint       open;
+    longint       close;
+    logic [143:0] expected;
+
+    source = 3;
+    first  = -1;
+    last   = -1;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_time[i] > window_open(source) && beat_time[i] < window_close(source)) begin
+        if (first < 0) first = i;
+        last = i;
+      end
+    end
+    copied = last - first + 1;
+    if (first < 0 || beat_count + copied > MAX_BEATS || list_count >= MAX_LIST) begin
+      fail("no room for a copy of burst 3");
+      return;
+    end
+
+    for (int i = 0; i < copied; i++) begin
+      beat_memory[beat_count + i] = beat_memory[first + i];
+      beat_time[beat_count + i]   = beat_time[first + i] - beat_time[first] + copy_start;
+    end
+    expected        = list_expect[source];
+    expected[31:12] = expected[31:12] + 20'(16 * (beat_count - first));
+    beat_count      = beat_count + copied;
+
+    open  = copy_start - 128;
+    close = beat_time[beat_count - 1] + 128;
+    list_add(list_onu[source], open / 4, int'((close - open + 3) / 4), expected, -1, kind, 1'b0);
+  endfunction
+
+  function automatic void add_handover_windows();
+    longint start;
+    start      = ((last_stream_offset() + RESULT_WAIT + 1000) / 4) * 4;
+    busy_first = list_count;
+    for (int r = 0; r < BUSY_ROUNDS; r++) begin
+      add_burst_copy(start + r * BUSY_SPACING, EXPECT_EXACT);
+      add_burst_copy(start + r * BUSY_SPACING + BUSY_GAP, EXPECT_ABORTED);
+    end
+    add_burst_copy(start + BUSY_ROUNDS * BUSY_SPACING, EXPECT_EXACT);
+
+    start      = ((last_stream_offset() + RESULT_WAIT + 1000) / 4) * 4;
+    idle_first = list_count;
+    for (int k = 0; k < IDLE_ROUNDS; k++) begin
+      add_burst_copy(start + k * IDLE_SPACING, EXPECT_ABORTED);
+    end
+  endfunction
+
+  // Offset of the last post beat, which follows the end mark in one segment
+  function automatic longint last_post_offset(int g);
+    longint post;
+    post = end_mark_offset(g) + longint'(config_value(REG_POST_BEATS, 32'd4));
+    if (!beat_at(post)) fail($sformatf("grant %0d: no beat at its last post beat %0d", g, post));
+    return post;
+  endfunction
+
+  task automatic core_reset_after(longint assert_at, longint length, string what);
+    core_assert_at  = stream_start + assert_at;
+    core_release_at = stream_start + assert_at + length;
+    at_offset(assert_at + length + 2, 4, what);
+    wait (rst_core_n === 1'b1);
+  endtask
+
+  task automatic run_core_handover();
+    longint post;
+    longint assert_at;
+    int     first;
+    int     waiting;
+
+    // Burst B captured while burst A is in the correlator
+    for (int r = 0; r < BUSY_ROUNDS; r++) begin
+      first   = busy_first + 2 * r;
+      waiting = first + 1;
+      post      = last_post_offset(waiting);
+      assert_at = post + busy_reset_after[r];
+      core_reset_after(assert_at, 4 + 4 * r, "core reset while a captured burst waits");
+      if (list_result_cycle[first] >= 0 && list_result_cycle[first] <= stream_start + assert_at) begin
+        fail($sformatf("grant %0d: result came before the core reset meant for the waiting burst", first));
+      end
+      wait_offset(window_open(first + 2));
+      if (list_result_cycle[waiting] < 0) begin
+        fatal($sformatf("grant %0d: no result %0d cycles after a core reset %0d cycles after its last post beat",
+                        waiting, now_offset() - assert_at, busy_reset_after[r]));
+      end
+    end
+
+    // One burst and an idle correlator
+    for (int k = 0; k < IDLE_ROUNDS; k++) begin
+      post      = last_post_offset(idle_first + k);
+      assert_at = post + k;
+      core_reset_after(assert_at, 4 + 4 * (k % 5), "core reset at the hand-over");
+      if (k + 1 < IDLE_ROUNDS) wait_offset(window_open(idle_first + k + 1));
+      if (k + 1 == IDLE_ROUNDS) wait_offset(assert_at + IDLE_SPACING);
+      if (list_result_cycle[idle_first + k] < 0) begin
+        fatal($sformatf("grant %0d: no result %0d cycles after a core reset %0d cycles after its last post beat",
+                        idle_first + k, now_offset() - assert_at, k));
+      end
+    end
+  endtask
 
   // Half resets around results. Copy 0 runs without a reset and gives the
   // result cycle of every burst. In later copies rst_half_n falls in clk_half
@@ -1983,6 +2112,7 @@ module pae_tb;
         list_kind[4] = EXPECT_ABORTED;
         for (int g = 5; g < 8; g++) list_kind[g] = EXPECT_ABORTED;
         add_waiting_windows();
+        add_handover_windows();
         add_quiet_windows();
         skip_allowed = 1'b1;
         if (!beat_at(list_confirm[2] + 308)) add_extra_beat(list_confirm[2] + 308);
