@@ -24,6 +24,7 @@ module pae_result_port (
   input  logic         arm_ack,
   input  logic [2:0]   arm_tag,
   input  logic         burst_req,
+  input  logic         burst_ack,
   input  logic [2:0]   burst_tag,
 
   input  logic         done_req,
@@ -57,7 +58,9 @@ module pae_result_port (
 
   // This tracker must see a core reset to report it, so it runs on the
   // half-rate and quarter-rate resets instead. It holds the tag that the
-  // detector accepted until the detector hands the burst on or ends it.
+  // detector accepted until the correlator acknowledges the burst or the
+  // detector ends it. The correlator reports an abort only for a burst that
+  // it is loading, so a burst still waiting for it is closed from here.
   logic       drop_any;
   logic       arm_ack_seen;
   logic       armed;
@@ -69,9 +72,7 @@ module pae_result_port (
 
   assign drop_any = half_reset | quarter_reset;
 
-  // A burst request counts only on an edge shared with clk_half, where the
-  // correlator samples it too.
-  assign armed_ends = (burst_req & phase[0] & (burst_tag == armed_tag))
+  assign armed_ends = (burst_req & burst_ack & (burst_tag == armed_tag))
                     | (done_req & done_ack & (done_tag == armed_tag));
 
   always_ff @(posedge clk_core) begin
@@ -138,8 +139,10 @@ module pae_result_port (
     return position - first;
   endfunction
 
-  // Quarter-rate levels are taken once, at the phase-2 edge
-  assign take_levels = ~next_common & ~quarter_reset;
+  // Quarter-rate levels are taken once, at the phase-2 edge. A push in the
+  // first cycle of a clk_quarter reset is a grant accepted at the edge at
+  // which the reset took hold, so it is entered as an aborted orphan.
+  assign take_levels = ~next_common;
   assign take_push   = take_levels & push_valid;
   assign take_close  = take_levels & close_valid;
   assign take_done   = done_req & ~done_ack;
@@ -171,7 +174,7 @@ module pae_result_port (
       end
     end
     if (take_push) begin
-      status_next[tail] = push_aborted ? STATUS_ABORTED : STATUS_OPEN;
+      status_next[tail] = (push_aborted | quarter_reset) ? STATUS_ABORTED : STATUS_OPEN;
     end
   end
 
@@ -193,7 +196,7 @@ module pae_result_port (
         entry_orphan <= 4'b1111;
       end
       if (take_push) begin
-        entry_orphan[tail] <= 1'b0;
+        entry_orphan[tail] <= quarter_reset;
       end
     end
   end

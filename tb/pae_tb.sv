@@ -1264,6 +1264,8 @@ module pae_tb;
     at_offset(release_at + 2, 4, "end of the shortest core reset");
     wait (rst_core_n === 1'b1);
 
+    run_core_handover();
+
     // The clk_quarter reset below would close a lost grant as aborted, so
     // the waiting window's result must be in by then.
     wait_offset(quiet_start);
@@ -1374,6 +1376,133 @@ module pae_tb;
     return beat_time[next];
   endfunction
 
+  // Core resets around the hand-over of a captured burst to the correlator.
+  // In each busy round burst A is in the correlator while burst B is
+  // captured and waits, and a core reset drops B before A's result. The
+  // next round's A is then served as usual. In each idle round one burst
+  // meets an idle correlator and a core reset falls 0 to 63 cycles after
+  // its last post beat. Every burst is a copy of burst 3.
+  localparam logic [15:0] REG_POST_BEATS = 16'h0005;
+
+  localparam int     BUSY_ROUNDS  = 4;
+  localparam longint BUSY_GAP     = 2400;
+  localparam longint BUSY_SPACING = 7200;
+  localparam int     IDLE_ROUNDS  = 64;
+  localparam longint IDLE_SPACING = 512;
+
+  longint busy_reset_after [BUSY_ROUNDS] = '{40, 330, 1700, 3200};
+
+  int busy_first = -1;
+  int idle_first = -1;
+
+  // Copy of burst 3 from copy_start, with a window from 128 cycles before it
+  // to 128 cycles after its last beat
+  function automatic void add_burst_copy(longint copy_start, int kind);
+    int           source;
+    int           first;
+    int           last;
+    int           copied;
+    longint       open;
+    longint       close;
+    logic [143:0] expected;
+
+    source = 3;
+    first  = -1;
+    last   = -1;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_time[i] > window_open(source) && beat_time[i] < window_close(source)) begin
+        if (first < 0) first = i;
+        last = i;
+      end
+    end
+    copied = last - first + 1;
+    if (first < 0 || beat_count + copied > MAX_BEATS || list_count >= MAX_LIST) begin
+      fail("no room for a copy of burst 3");
+      return;
+    end
+
+    for (int i = 0; i < copied; i++) begin
+      beat_memory[beat_count + i] = beat_memory[first + i];
+      beat_time[beat_count + i]   = beat_time[first + i] - beat_time[first] + copy_start;
+    end
+    expected        = list_expect[source];
+    expected[31:12] = expected[31:12] + 20'(16 * (beat_count - first));
+    beat_count      = beat_count + copied;
+
+    open  = copy_start - 128;
+    close = beat_time[beat_count - 1] + 128;
+    list_add(list_onu[source], open / 4, int'((close - open + 3) / 4), expected, -1, kind, 1'b0);
+  endfunction
+
+  function automatic void add_handover_windows();
+    longint start;
+    start      = ((last_stream_offset() + RESULT_WAIT + 1000) / 4) * 4;
+    busy_first = list_count;
+    for (int r = 0; r < BUSY_ROUNDS; r++) begin
+      add_burst_copy(start + r * BUSY_SPACING, EXPECT_EXACT);
+      add_burst_copy(start + r * BUSY_SPACING + BUSY_GAP, EXPECT_ABORTED);
+    end
+    add_burst_copy(start + BUSY_ROUNDS * BUSY_SPACING, EXPECT_EXACT);
+
+    start      = ((last_stream_offset() + RESULT_WAIT + 1000) / 4) * 4;
+    idle_first = list_count;
+    for (int k = 0; k < IDLE_ROUNDS; k++) begin
+      add_burst_copy(start + k * IDLE_SPACING, EXPECT_ABORTED);
+    end
+  endfunction
+
+  // Offset of the last post beat, which follows the end mark in one segment
+  function automatic longint last_post_offset(int g);
+    longint post;
+    post = end_mark_offset(g) + longint'(config_value(REG_POST_BEATS, 32'd4));
+    if (!beat_at(post)) fail($sformatf("grant %0d: no beat at its last post beat %0d", g, post));
+    return post;
+  endfunction
+
+  task automatic core_reset_after(longint assert_at, longint length, string what);
+    core_assert_at  = stream_start + assert_at;
+    core_release_at = stream_start + assert_at + length;
+    at_offset(assert_at + length + 2, 4, what);
+    wait (rst_core_n === 1'b1);
+  endtask
+
+  task automatic run_core_handover();
+    longint post;
+    longint assert_at;
+    int     first;
+    int     waiting;
+
+    // Burst B captured while burst A is in the correlator
+    for (int r = 0; r < BUSY_ROUNDS; r++) begin
+      first   = busy_first + 2 * r;
+      waiting = first + 1;
+      post      = last_post_offset(waiting);
+      assert_at = post + busy_reset_after[r];
+      core_reset_after(assert_at, 4 + 4 * r, "core reset while a captured burst waits");
+      if (list_result_cycle[first] >= 0 && list_result_cycle[first] <= stream_start + assert_at) begin
+        fail($sformatf("grant %0d: result came before the core reset meant for the waiting burst", first));
+      end
+      wait_offset(window_open(first + 2));
+      if (list_result_cycle[waiting] < 0) begin
+        fatal($sformatf("grant %0d: no result %0d cycles after a core reset %0d cycles after its last post beat",
+                        waiting, now_offset() - assert_at, busy_reset_after[r]));
+      end
+    end
+
+    // One burst and an idle correlator
+    for (int k = 0; k < IDLE_ROUNDS; k++) begin
+      post      = last_post_offset(idle_first + k);
+      assert_at = post + k;
+      core_reset_after(assert_at, 4 + 4 * (k % 5), "core reset at the hand-over");
+      if (k + 1 < IDLE_ROUNDS) wait_offset(window_open(idle_first + k + 1));
+      if (k + 1 == IDLE_ROUNDS) wait_offset(assert_at + IDLE_SPACING);
+      if (list_result_cycle[idle_first + k] < 0) begin
+        fatal($sformatf("grant %0d: no result %0d cycles after a core reset %0d cycles after its last post beat",
+                        idle_first + k, now_offset() - assert_at, k));
+      end
+    end
+  endtask
+
   // Half resets around results. Copy 0 runs without a reset and gives the
   // result cycle of every burst. In later copies rst_half_n falls in clk_half
   // cycle -3 to 0 counted from the edge that launches a result, so a reset
@@ -1470,6 +1599,79 @@ module pae_tb;
     end
   endtask
 
+  // Quarter resets against grants offered on consecutive clk_quarter edges.
+  // Each round offers five grants from edge 1 on, with windows far ahead,
+  // and drops rst_quarter_n in the clk_quarter cycle before edge 0 to 3, in
+  // each of its four clk_core cycles. The pin falls between clk_core edges,
+  // so the first synchronizer stage takes it at the next clk_quarter edge and
+  // the grant port is in reset from the third edge after the fall. Grants
+  // accepted before that are aborted and the later ones are served.
+  localparam int     QUARTER_ROUNDS  = 16;
+  localparam int     ROUND_GRANTS    = 5;
+  localparam longint ROUND_SPACING   = 1200;
+  localparam longint ROUND_RESET     = 40;
+
+  int     round_first [QUARTER_ROUNDS];
+  longint round_start = -1;
+
+  function automatic void add_quarter_rounds();
+    longint offer;
+    round_start = ((last_stream_offset() + RESULT_WAIT + 1000) / 4) * 4;
+    for (int r = 0; r < QUARTER_ROUNDS; r++) begin
+      offer          = round_start + r * ROUND_SPACING;
+      round_first[r] = list_count;
+      for (int i = 0; i < ROUND_GRANTS; i++) begin
+        list_add(list_onu[(r + i) % 8], (offer + 600) / 4, 16, '0, -1, EXPECT_NOT_FOUND, 1'b0);
+      end
+      list_hold[round_first[r]] = offer;
+    end
+  endfunction
+
+  task automatic run_quarter_rounds();
+    longint offer;
+    longint fall;
+    int     edges;
+    int     taken;
+    int     at_hold;
+
+    for (int r = 0; r < QUARTER_ROUNDS; r++) begin
+      offer = round_start + r * ROUND_SPACING;
+      fall  = offer + 4 * (r % 4 - 1) + r / 4;
+      at_offset(fall - 8, 4, "grant round");
+      if (grant_next != round_first[r] || accepted.size() != 0) begin
+        fail($sformatf("round %0d: grants of the previous round still outstanding", r));
+      end
+      quarter_assert_at  = stream_start + fall;
+      quarter_release_at = stream_start + fall + ROUND_RESET;
+
+      // Edges and acceptances while the pin is low
+      edges   = 0;
+      taken   = accepted_total;
+      at_hold = 0;
+      while (cycle < quarter_release_at) begin
+        @(negedge clk_core);
+        #(period_ns / 4.0);
+        if (cycle > quarter_assert_at && phase == 0) edges = edges + 1;
+        if (accepted_total != taken) begin
+          if (edges >= 3) begin
+            fail($sformatf("round %0d: grant %0d accepted at clk_quarter edge %0d after rst_quarter_n fell",
+                           r, accepted[accepted.size() - 1], edges));
+          end
+          if (edges == 2) at_hold = 1;
+          taken = accepted_total;
+        end
+      end
+      if (!at_hold) fail($sformatf("round %0d: no grant accepted at the edge at which the reset takes hold", r));
+    end
+
+    wait (grant_next >= list_count);
+    for (int r = 0; r < QUARTER_ROUNDS; r++) begin
+      for (int i = 0; i < ROUND_GRANTS; i++) begin
+        if (list_kind[round_first[r] + i] == EXPECT_SKIPPED) fail($sformatf("round %0d: grant %0d skipped", r, i));
+      end
+    end
+  endtask
+
   // Quarter reset with a staged word
   task automatic run_reset_quarter();
     logic [31:0] data;
@@ -1536,6 +1738,8 @@ module pae_tb;
         fail($sformatf("registers restored after window %0d opened", g));
       end
     end
+
+    run_quarter_rounds();
   endtask
 
   // Ring reset during a held-page write
@@ -2139,11 +2343,17 @@ module pae_tb;
         list_kind[4] = EXPECT_ABORTED;
         for (int g = 5; g < 8; g++) list_kind[g] = EXPECT_ABORTED;
         add_waiting_windows();
+        add_handover_windows();
         add_quiet_windows();
         skip_allowed = 1'b1;
         if (!beat_at(list_confirm[2] + 308)) add_extra_beat(list_confirm[2] + 308);
       end
-      "reset_quarter", "reset_ring": begin
+      "reset_quarter": begin
+        build_plain_list();
+        add_quarter_rounds();
+        skip_allowed = 1'b1;
+      end
+      "reset_ring": begin
         build_plain_list();
         skip_allowed = 1'b1;
       end
