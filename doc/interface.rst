@@ -81,7 +81,10 @@ grant_ready         out    grant queue has room, and clk_quarter and clk_half ar
 
 The grant queue holds 4 grants. A grant leaves the queue only when its result
 has been sent, so at most 4 grants are outstanding and ``grant_ready`` is low
-while 4 are.
+while 4 are. ``grant_ready`` falls at the clk_quarter edge at which the grant
+port enters reset. It falls one clk_quarter edge after clk_half enters reset,
+and a grant accepted at that edge is kept in the queue and served after the
+release.
 
 2.4 Results
 -----------
@@ -432,6 +435,11 @@ result.
 
 A result already sent is never repeated, and every accepted grant gets exactly
 one result.
+
+A domain enters reset at the second or third rising edge of its own clock
+after its reset pin falls. A grant accepted at or before the clk_quarter edge
+at which the grant port enters reset is closed as aborted with the other
+outstanding grants, in grant order.
 
 A domain leaves reset on the second or third rising edge of its own clock
 after its reset pin rises, because each pin passes a two-flop synchronizer

@@ -98,8 +98,8 @@ arm_req, arm_ack               grant port,         start of a window, with paylo
 done_req, done_ack             detector,           a window that ended without a burst, with payload
                                result port         done_tag[2:0], done_status[3:0] (not found or rejected)
 burst_req, burst_ack           detector,           a confirmed burst, with payload burst_tag[2:0],
-                               correlator          burst_disp[15:0], burst_freq[15:0], burst_addr[6:0]
-                                                   (capture address of window beat 0), burst_symbol[19:0]
+                               correlator,         burst_disp[15:0], burst_freq[15:0], burst_addr[6:0]
+                               result port         (capture address of window beat 0), burst_symbol[19:0]
                                                    (symbol count of window symbol 0). The correlator
                                                    acknowledges once it has read the whole window.
 cap_rd_en, cap_rd_addr[6:0]    correlator,         capture read, address held for two clk_half cycles
@@ -128,6 +128,9 @@ If burst_req falls before burst_ack rises (a clk_core reset during the window
 load), the correlator stops the load and reports the burst as aborted, unless
 drop_half is high. A falling burst_req is seen only after the correlator's
 last capture read, so the capture buffer is never read while it writes.
+The result port keeps the tag of the window that the detector armed until
+the correlator acknowledges its burst or the detector reports the window's
+end, and closes the grant as aborted if a clk_core reset comes first.
 
 3. Correlator schedule
 ======================
