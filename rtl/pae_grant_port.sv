@@ -279,8 +279,10 @@ module pae_grant_port (
             arm_state <= ARM_IDLE;
           end
         end
+        // A clk_half reset aborts the entry, so its request is withdrawn.
+        // The detector is held idle meanwhile and cannot take it.
         default: begin
-          if (arm_ack) begin
+          if (arm_ack || half_reset) begin
             arm_req   <= 1'b0;
             arm_state <= ARM_IDLE;
           end

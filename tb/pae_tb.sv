@@ -1380,7 +1380,7 @@ module pae_tb;
       while (target < 0) begin
         @(negedge clk_core);
         if (grant_next >= list_count && accepted.size() == 0) break;
-        for (int g = copy_grants; g < list_count && target < 0; g++) begin
+        for (int g = copy_grants; g < HALF_COPIES * copy_grants && target < 0; g++) begin
           parity = (g / copy_grants) % 2;
           if (list_result_cycle[g] >= 0 || list_kind[g] != EXPECT_EXACT) continue;
           predicted = half_prediction(g, slip[parity]);
@@ -1428,6 +1428,116 @@ module pae_tb;
     if (!half_all_covered()) begin
       fail($sformatf("clk_half reset not placed in every clk_half cycle from -3 to 0 around a result (%0d %0d %0d %0d)",
                      half_covered[0], half_covered[1], half_covered[2], half_covered[3]));
+    end
+  endtask
+
+  // Hand-over rounds after the copies. When rst_half_n falls, burst A is in
+  // the correlator, burst B is captured and waits for it, and the empty
+  // window C is open and waits for the detector. Window D opens soon after
+  // the release, and its burst must be found, as must E's and F's after it.
+  localparam int HANDOVER_ROUNDS = 3;
+
+  int     handover_low   [HANDOVER_ROUNDS] = '{8, 18, 28};
+  int     handover_delay [HANDOVER_ROUNDS] = '{100, 20, 60};
+  longint handover_reset [HANDOVER_ROUNDS];
+  int     handover_first [HANDOVER_ROUNDS];
+
+  // Copy of the segment of workload burst source, 128 cycles after a window
+  // that opens at offset open. Returns the window's close offset.
+  function automatic longint add_burst_copy(int source, longint open, int length);
+    int           first;
+    int           copied;
+    int           quarters;
+    logic [143:0] expected;
+
+    first  = -1;
+    copied = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_time[i] > window_open(source) && beat_time[i] < window_close(source)) begin
+        if (first < 0) first = i;
+        copied = copied + 1;
+      end
+    end
+    if (first < 0 || list_expect[source][3:0] != FOUND || beat_count + copied > MAX_BEATS) begin
+      fail($sformatf("burst %0d cannot be copied", source));
+      return open;
+    end
+
+    for (int i = 0; i < copied; i++) begin
+      beat_memory[beat_count + i] = beat_memory[first + i];
+      beat_time[beat_count + i]   = beat_time[first + i] - beat_time[first] + open + 128;
+    end
+    expected        = list_expect[source];
+    expected[31:12] = expected[31:12] + 20'(16 * (beat_count - first));
+    beat_count      = beat_count + copied;
+
+    quarters = (256 + copied + 3) / 4;
+    if (length > quarters) quarters = length;
+    list_add(list_onu[source], open / 4, quarters, expected, -1, EXPECT_EXACT, 1'b0);
+    return window_close(list_count - 1);
+  endfunction
+
+  function automatic void add_handover_rounds();
+    longint base;
+    longint open;
+    longint close;
+    longint release_at;
+
+    base = ((last_stream_offset() + 8000) / 4) * 4;
+    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
+      handover_first[round] = list_count;
+
+      // A, then B once A has left the detector, then C
+      close = add_burst_copy(round, base, 0);
+      close = add_burst_copy(round + 1, ((close + 1000) / 4) * 4, 0);
+      open  = ((close + 200) / 4) * 4;
+      list_add(list_onu[round + 2], open / 4, 4000, '0, -1, EXPECT_NOT_FOUND, 1'b0);
+      handover_reset[round] = open + 200;
+
+      // D, held back until the release, then E and F
+      release_at = handover_reset[round] + handover_low[round];
+      open       = ((release_at + 3) / 4) * 4 + 4 * handover_delay[round];
+      void'(add_burst_copy(round + 2, open, 300));
+      list_hold[list_count - 1] = release_at + 8;
+      void'(add_burst_copy(round + 3, open + 6400, 0));
+      void'(add_burst_copy(round + 4, open + 12800, 0));
+      base = open + 12800 + 8000;
+    end
+  endfunction
+
+  function automatic bit outstanding(int g);
+    foreach (accepted[i]) if (accepted[i] == g) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic run_handover_rounds();
+    int first;
+    int found;
+
+    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
+      first = handover_first[round];
+      at_offset(handover_reset[round] - 2, 4, "clk_half reset with a window waiting");
+      if (list_result_cycle[first] >= 0 || list_result_cycle[first + 1] >= 0) begin
+        fail($sformatf("round %0d: burst A or B left the correlator before the clk_half reset", round));
+      end
+      if (!outstanding(first + 2)) begin
+        fail($sformatf("round %0d: window C was not accepted before the clk_half reset", round));
+      end
+      half_assert_at  = stream_start + handover_reset[round];
+      half_release_at = half_assert_at + handover_low[round];
+      wait (cycle > half_release_at);
+    end
+
+    // D's result
+    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
+      found = handover_first[round] + 3;
+      while (list_result_cycle[found] < 0 && now_offset() < window_close(found) + 20000) begin
+        @(negedge clk_core);
+      end
+      if (list_kind[found] != EXPECT_EXACT || list_result_status[found] != FOUND) begin
+        fail($sformatf("round %0d: grant %0d after a %0d-cycle clk_half reset has status %0d, expected found",
+                       round, found, handover_low[round], list_result_status[found]));
+      end
     end
   endtask
 
@@ -1900,6 +2010,7 @@ module pae_tb;
       "reset_half": begin
         build_plain_list();
         repeat_stream(HALF_COPIES);
+        add_handover_rounds();
         skip_allowed = 1'b1;
       end
       "reset_core": begin
@@ -1933,7 +2044,10 @@ module pae_tb;
     case (test_name)
       "pages":         run_timed_ring();
       "reset_core":    run_reset_core();
-      "reset_half":    run_reset_half();
+      "reset_half": begin
+        run_reset_half();
+        run_handover_rounds();
+      end
       "reset_quarter": run_reset_quarter();
       "reset_ring":    run_reset_ring();
       "grants":        run_grants();
