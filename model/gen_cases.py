@@ -211,6 +211,9 @@ def layout(case):
             burst = slot.burst
             open_cycle = segment_start - WINDOW_LEAD
             close_cycle = segment_start + burst.beats + WINDOW_TAIL
+            if slot.window is not None:
+                open_cycle = segment_start + slot.window[0]
+                close_cycle = segment_start + slot.window[1]
             first_symbol = SYMBOLS * beat_count
             real, imag = channel(burst, first_symbol)
             for beat in range(burst.beats):
@@ -471,7 +474,31 @@ def limits_case():
     return Case("limits", 6400, slots, contexts)
 
 
-CASES = (workload_case, sweep_case, peaks_case, outcomes_case, pages_case, limits_case)
+def opening_case():
+    contexts = {0x81 + index: (0, SCALE_UNITY) for index in range(5)}
+    plan = (
+        (4, 0, 0.3, 200),
+        (5, 7, -0.8, 200),
+        (6, 15, 1.2, 200),
+        (4, 3, -0.2, 4),
+        (5, 12, 0.6, 200),
+    )
+
+    # Each window opens at the time base of the beat that holds the preamble's
+    # first symbol. That beat is sent in the cycle before the time base reaches
+    # the start, and 16 noise beats come before it.
+    slots = []
+    for index, (repeats, offset, freq_bins, quarters) in enumerate(plan):
+        burst = Burst(repeats=repeats, offset=offset, fraction=0.1, freq_bins=freq_bins,
+                      mix=(0.4, 0.2, -0.6), phase=0.5 + index, snr_db=25.0, seed=1600 + index)
+        first = burst.lead + 1
+        slots.append(Slot(0x81 + index, burst, window=(first, first + 4 * quarters),
+                          start=6400 * index + 3))
+    return Case("opening", 6400, slots, contexts)
+
+
+CASES = (workload_case, sweep_case, peaks_case, outcomes_case, pages_case, limits_case,
+         opening_case)
 
 
 def build_all():

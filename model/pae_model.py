@@ -573,8 +573,9 @@ class Engine:
         for index, word in enumerate(rx_words):
             beats_real[index], beats_imag[index] = unpack_beat(word)
 
-        # Ring writes during traffic count from the cycle they are sent. Thresholds are
-        # sampled at the window opening and the page at the confirm.
+        # Ring writes during traffic count from the cycle they are sent. Thresholds and
+        # the context word are taken three clk_quarter cycles before the window opens,
+        # and the page at the confirm.
         timeline = sorted(timed_flits, key=lambda item: item[0])
 
         def registers_at(cycle):
@@ -590,12 +591,12 @@ class Engine:
             result = BurstResult(onu)
             results.append(result)
 
-            open_cycle = 4 * start
-            close_cycle = 4 * (start + length)
-            first = int(np.searchsorted(cycle_array, open_cycle, side="left"))
-            last = int(np.searchsorted(cycle_array, close_cycle, side="left"))
+            # A beat sent in cycle c is sampled at the edge that ends it and takes
+            # the time base of cycle c + 1.
+            first = int(np.searchsorted(cycle_array, 4 * start - 1, side="left"))
+            last = int(np.searchsorted(cycle_array, 4 * (start + length) - 1, side="left"))
 
-            setting = registers_at(open_cycle)
+            setting = registers_at(4 * (start - 3))
             dispersion, scale = setting.context(onu)
             detector = run_detector((beats_real[first:last], beats_imag[first:last]),
                                     cycles[first:last], setting.det_thr, setting.verify_thr,

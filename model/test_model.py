@@ -12,7 +12,7 @@ import pytest
 import gen_cases
 import pae_model as model
 
-CASE_NAMES = ("workload", "sweep", "peaks", "outcomes", "pages", "limits")
+CASE_NAMES = ("workload", "sweep", "peaks", "outcomes", "pages", "limits", "opening")
 BIN_UNITS  = 16384
 
 # =============================================================================
@@ -377,13 +377,13 @@ def test_case_stream_rules(name):
     assert all(later > earlier for earlier, later in zip(cycles, cycles[1:]))
     case = {factory().name: factory() for factory in gen_cases.CASES}[name]
     stream = gen_cases.layout(case)
-    for (onu, start, length), segment in zip(grants, stream.segments):
-        if segment is None:
+    for slot, (onu, start, length), segment in zip(case.slots, grants, stream.segments):
+        if segment is None or slot.window is not None:
             continue
         _, first_cycle, beats = segment
         assert 4 * start <= first_cycle - 64
         assert 4 * (start + length) >= first_cycle + beats - 1 + 64
-        inside = [cycle for cycle in cycles if 4 * start <= cycle < 4 * (start + length)]
+        inside = [cycle for cycle in cycles if 4 * start - 1 <= cycle < 4 * (start + length) - 1]
         assert inside == list(range(first_cycle, first_cycle + beats))
     for slot in case.slots:
         if slot.burst is not None and slot.burst.inverted:
@@ -471,6 +471,28 @@ def test_limits_case(streams):
     # Low-level bursts clear PEAK_THR
     for result in results[6:]:
         assert result.correlation.energy[result.correlation.peak] >> 3 > gen_cases.PEAK_THR
+
+
+def test_opening_case(streams):
+    case = gen_cases.opening_case()
+    stream = streams["opening"]
+    cycles = stream.cycles
+    assert [result.status for result in stream.results] == [model.STATUS_FOUND] * len(case.slots)
+    assert min(length for _, _, length in stream.grants) <= 4
+
+    # The window's first beat holds the preamble's first symbol, and the
+    # beats on either side of it are valid.
+    for slot, (_, start, _), (_, first_cycle, _) in zip(case.slots, stream.grants, stream.segments):
+        preamble = first_cycle + slot.burst.lead
+        assert 4 * start - 1 == preamble
+        assert {preamble - 1, preamble, preamble + 1} <= set(cycles)
+
+    # A window that opens one or two beats early or late gives another result
+    for shift in (-2, -1, 1, 2):
+        engine = model.Engine()
+        engine.configure(stream.config)
+        moved = engine.run([cycle + shift for cycle in cycles], stream.words, stream.grants)
+        assert all(exact.word != other.word for exact, other in zip(stream.results, moved))
 
 
 def end_product(result, beat):

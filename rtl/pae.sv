@@ -72,6 +72,7 @@ module pae #(
   logic         arm_req;
   logic         arm_ack;
   logic [2:0]   arm_tag;
+  logic [31:0]  arm_before;
   logic [31:0]  arm_end;
   logic [7:0]   arm_scale;
   logic [15:0]  arm_disp;
@@ -241,6 +242,7 @@ module pae #(
     .arm_req       (arm_req),
     .arm_ack       (arm_ack),
     .arm_tag       (arm_tag),
+    .arm_before    (arm_before),
     .arm_end       (arm_end),
     .arm_scale     (arm_scale),
     .arm_disp      (arm_disp),
@@ -375,6 +377,7 @@ module pae #(
     .arm_req         (arm_req),
     .arm_ack         (arm_ack),
     .arm_tag         (arm_tag),
+    .arm_before      (arm_before),
     .arm_end         (arm_end),
     .arm_scale       (arm_scale),
     .arm_disp        (arm_disp),

@@ -18,6 +18,7 @@ module pae_detector (
   input  logic         arm_req,
   output logic         arm_ack,
   input  logic [2:0]   arm_tag,
+  input  logic [31:0]  arm_before,
   input  logic [31:0]  arm_end,
   input  logic [7:0]   arm_scale,
   input  logic [15:0]  arm_disp,
@@ -43,6 +44,7 @@ module pae_detector (
 
   typedef enum logic [3:0] {
     IDLE,
+    ARMED,
     SEARCH,
     VERIFY,
     SEEK,
@@ -66,6 +68,7 @@ module pae_detector (
   logic   gate_enable;
   logic   abandon;
   logic   arm_take;
+  logic   window_opens;
   logic   collecting;
 
   // ---------------------------------------------------------------------------
@@ -92,6 +95,7 @@ module pae_detector (
   // ---------------------------------------------------------------------------
 
   logic [2:0]  tag;
+  logic [31:0] window_before;
   logic [31:0] window_end;
   logic [7:0]  scale;
   logic [7:0]  threshold1;
@@ -106,10 +110,12 @@ module pae_detector (
   logic [11:0] threshold1_eff;
   logic [11:0] threshold2_eff;
 
+  // The acknowledge waits for the window's first beat, so a core reset in the
+  // cycles before it leaves the request to be taken again after the release.
   always_ff @(posedge clk) begin
     if (core_reset || quarter_reset) begin
       arm_ack <= 1'b0;
-    end else if (arm_take) begin
+    end else if (window_opens) begin
       arm_ack <= 1'b1;
     end else if (!arm_req) begin
       arm_ack <= 1'b0;
@@ -130,12 +136,13 @@ module pae_detector (
   // Out-of-range settings are clipped here
   always_ff @(posedge clk) begin
     if (arm_take) begin
-      window_end   <= arm_end;
-      scale        <= arm_scale;
-      threshold1   <= arm_t1;
-      threshold2   <= arm_t2;
-      timeout      <= arm_timeout;
-      verify_limit <= (arm_verify == 4'd0) ? 4'd1 : arm_verify;
+      window_before <= arm_before;
+      window_end    <= arm_end;
+      scale         <= arm_scale;
+      threshold1    <= arm_t1;
+      threshold2    <= arm_t2;
+      timeout       <= arm_timeout;
+      verify_limit  <= (arm_verify == 4'd0) ? 4'd1 : arm_verify;
       if (arm_post < 7'd2) begin
         post_limit <= 7'd2;
       end else if (arm_post > 7'd64) begin
@@ -221,6 +228,39 @@ module pae_detector (
   end
 
   assign close_difference = close_time_high - window_end[31:16] - {15'd0, ~close_low_carry};
+
+  // ---------------------------------------------------------------------------
+  // Window open
+  // ---------------------------------------------------------------------------
+
+  // time_base - window_before >= 0 modulo 2^32, one half per cycle, with the
+  // close test's copy of the upper half. open_next says two cycles later that
+  // the clk_quarter cycle after the one compared has reached the start. It
+  // cannot open a window early because arm_req rises no sooner than the
+  // clk_quarter edge before the window.
+  logic        open_known;
+  logic        open_low_carry;
+  logic        open_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] open_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (core_reset || arm_take) begin
+      open_known <= 1'b0;
+      open_next  <= 1'b0;
+    end else begin
+      open_known <= 1'b1;
+      open_next  <= open_known & ~open_difference[15];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_low_carry <= time_base[15:0] >= window_before[15:0];
+  end
+
+  assign open_difference = close_time_high - window_before[31:16] - {15'd0, ~open_low_carry};
+  assign window_opens    = (state == ARMED) & open_next & ~abandon;
 
   // ---------------------------------------------------------------------------
   // Stage flags
@@ -432,6 +472,12 @@ module pae_detector (
       case (state)
         IDLE: begin
           if (arm_take) begin
+            state <= ARMED;
+          end
+        end
+
+        ARMED: begin
+          if (window_opens) begin
             state <= SEARCH;
           end
         end

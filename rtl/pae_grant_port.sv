@@ -37,6 +37,7 @@ module pae_grant_port (
   output logic        arm_req,
   input  logic        arm_ack,
   output logic [2:0]  arm_tag,
+  output logic [31:0] arm_before,
   output logic [31:0] arm_end,
   output logic [7:0]  arm_scale,
   output logic [15:0] arm_disp,
@@ -51,6 +52,11 @@ module pae_grant_port (
   localparam logic [1:0] ARM_READ = 2'd1;
   localparam logic [1:0] ARM_WORD = 2'd2;
   localparam logic [1:0] ARM_WAIT = 2'd3;
+
+  // time_now lags the time base by one cycle and arm_req rises three cycles
+  // after open_now, so the detector holds the request through the clk_quarter
+  // cycle before the window and can start at its first beat.
+  localparam logic [31:0] ARM_LEAD = 32'd5;
 
   // ---------------------------------------------------------------------------
   // Queue state
@@ -89,7 +95,7 @@ module pae_grant_port (
   logic [1:0]  candidate_index;
   logic        candidate_ready;
   logic        window_closed;
-  logic        start_reached;
+  logic        start_near;
   logic        close_now;
   logic        open_now;
   logic        arm_done;
@@ -133,9 +139,9 @@ module pae_grant_port (
 
   assign candidate_ready = candidate_found & entry_pushed[candidate_index] & ~half_reset;
   assign window_closed   = reached(time_now, entry_end[candidate_index]);
-  assign start_reached   = reached(time_now, entry_start[candidate_index]);
+  assign start_near      = reached(time_now + ARM_LEAD, entry_start[candidate_index]);
   assign close_now       = (arm_state == ARM_IDLE) & candidate_ready & window_closed;
-  assign open_now        = (arm_state == ARM_IDLE) & candidate_ready & ~window_closed & start_reached & ~arm_ack;
+  assign open_now        = (arm_state == ARM_IDLE) & candidate_ready & ~window_closed & start_near & ~arm_ack;
   assign arm_done        = (arm_state == ARM_WAIT) & arm_ack;
   assign arm_entry_live  = entry_valid[arm_index] & (entry_tag[arm_index] == arm_tag);
   assign push_direct     = accept & ~half_reset & ~replay_found;
@@ -297,18 +303,27 @@ module pae_grant_port (
     end
   end
 
-  // Context word arrives in ARM_WORD, one cycle after the read
+  // Settings are taken at the edge that reads the context word, which
+  // arrives in ARM_WORD
   always_ff @(posedge clk_quarter) begin
-    if (arm_state == ARM_WORD) begin
-      arm_tag     <= entry_tag[arm_index];
-      arm_end     <= entry_end[arm_index];
-      arm_disp    <= context_word[15:0];
-      arm_scale   <= context_word[23:16];
+    if (arm_state == ARM_READ) begin
       arm_t1      <= det_thr;
       arm_t2      <= verify_t2;
       arm_verify  <= verify_count;
       arm_post    <= post_beats;
       arm_timeout <= end_timeout;
+    end
+  end
+
+  // The detector compares the time base with the last clk_quarter cycle
+  // before the window, to open at the edge that leaves it
+  always_ff @(posedge clk_quarter) begin
+    if (arm_state == ARM_WORD) begin
+      arm_tag    <= entry_tag[arm_index];
+      arm_before <= entry_start[arm_index] - 32'd1;
+      arm_end    <= entry_end[arm_index];
+      arm_disp   <= context_word[15:0];
+      arm_scale  <= context_word[23:16];
     end
   end
 

@@ -1762,6 +1762,19 @@ module pae_tb;
     end
   endtask
 
+  // Windows that open at the beat holding a preamble's first symbol, with
+  // valid beats on either side. The model's result word changes if the
+  // detector starts one or two beats early or late, so the exact result
+  // checks the first beat that the detector examines.
+  task automatic run_opening_case();
+    run_next_case("opening");
+    for (int g = 0; g < list_count; g++) begin
+      if (list_kind[g] != EXPECT_EXACT || list_result_status[g] != FOUND) begin
+        fail($sformatf("opening case: grant %0d has status %0d, expected found", g, list_result_status[g]));
+      end
+    end
+  endtask
+
   task automatic run_ring();
     logic [31:0] previous;
     logic [31:0] low;
@@ -2058,6 +2071,7 @@ module pae_tb;
 
     finish_stream();
     if (test_name == "outcomes") run_next_case("limits");
+    if (test_name == "grants") run_opening_case();
 
     // Verdict
     if (test_name == "workload") print_burst_cycles();
