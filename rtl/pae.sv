@@ -72,7 +72,6 @@ module pae #(
   logic         arm_req;
   logic         arm_ack;
   logic [2:0]   arm_tag;
-  logic [31:0]  arm_before;
   logic [31:0]  arm_end;
   logic [7:0]   arm_scale;
   logic [15:0]  arm_disp;
@@ -234,6 +233,7 @@ module pae #(
     .half_reset    (half_reset),
     .quarter_reset (quarter_reset),
     .scan_en       (scan_en),
+    .phase         (phase),
     .time_base     (time_base),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
@@ -242,7 +242,6 @@ module pae #(
     .arm_req       (arm_req),
     .arm_ack       (arm_ack),
     .arm_tag       (arm_tag),
-    .arm_before    (arm_before),
     .arm_end       (arm_end),
     .arm_scale     (arm_scale),
     .arm_disp      (arm_disp),
@@ -377,7 +376,6 @@ module pae #(
     .arm_req         (arm_req),
     .arm_ack         (arm_ack),
     .arm_tag         (arm_tag),
-    .arm_before      (arm_before),
     .arm_end         (arm_end),
     .arm_scale       (arm_scale),
     .arm_disp        (arm_disp),

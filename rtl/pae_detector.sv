@@ -8,6 +8,7 @@ module pae_detector (
   input  logic         half_reset,
   input  logic         quarter_reset,
   input  logic         scan_en,
+  input  logic [1:0]   phase,
   input  logic [31:0]  time_base,
   input  logic         beat_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -18,7 +19,6 @@ module pae_detector (
   input  logic         arm_req,
   output logic         arm_ack,
   input  logic [2:0]   arm_tag,
-  input  logic [31:0]  arm_before,
   input  logic [31:0]  arm_end,
   input  logic [7:0]   arm_scale,
   input  logic [15:0]  arm_disp,
@@ -90,12 +90,17 @@ module pae_detector (
   assign arm_take   = (state == IDLE) & arm_req & ~arm_ack & ~abandon;
   assign collecting = (state == SEARCH) | (state == VERIFY) | (state == SEEK);
 
+  // The grant port raises arm_req at the clk_quarter edge before the window,
+  // or later, so the window opens at the first clk_quarter edge after the
+  // request is taken. That is the edge at which the time base reaches
+  // grant_start whenever the detector is free in the cycle before it.
+  assign window_opens = (state == ARMED) & (phase == 2'd3) & ~abandon;
+
   // ---------------------------------------------------------------------------
   // Arm handshake and window settings
   // ---------------------------------------------------------------------------
 
   logic [2:0]  tag;
-  logic [31:0] window_before;
   logic [31:0] window_end;
   logic [7:0]  scale;
   logic [7:0]  threshold1;
@@ -136,13 +141,12 @@ module pae_detector (
   // Out-of-range settings are clipped here
   always_ff @(posedge clk) begin
     if (arm_take) begin
-      window_before <= arm_before;
-      window_end    <= arm_end;
-      scale         <= arm_scale;
-      threshold1    <= arm_t1;
-      threshold2    <= arm_t2;
-      timeout       <= arm_timeout;
-      verify_limit  <= (arm_verify == 4'd0) ? 4'd1 : arm_verify;
+      window_end   <= arm_end;
+      scale        <= arm_scale;
+      threshold1   <= arm_t1;
+      threshold2   <= arm_t2;
+      timeout      <= arm_timeout;
+      verify_limit <= (arm_verify == 4'd0) ? 4'd1 : arm_verify;
       if (arm_post < 7'd2) begin
         post_limit <= 7'd2;
       end else if (arm_post > 7'd64) begin
@@ -228,39 +232,6 @@ module pae_detector (
   end
 
   assign close_difference = close_time_high - window_end[31:16] - {15'd0, ~close_low_carry};
-
-  // ---------------------------------------------------------------------------
-  // Window open
-  // ---------------------------------------------------------------------------
-
-  // time_base - window_before >= 0 modulo 2^32, one half per cycle, with the
-  // close test's copy of the upper half. open_next says two cycles later that
-  // the clk_quarter cycle after the one compared has reached the start. It
-  // cannot open a window early because arm_req rises no sooner than the
-  // clk_quarter edge before the window.
-  logic        open_known;
-  logic        open_low_carry;
-  logic        open_next;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] open_difference;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_ff @(posedge clk) begin
-    if (core_reset || arm_take) begin
-      open_known <= 1'b0;
-      open_next  <= 1'b0;
-    end else begin
-      open_known <= 1'b1;
-      open_next  <= open_known & ~open_difference[15];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    open_low_carry <= time_base[15:0] >= window_before[15:0];
-  end
-
-  assign open_difference = close_time_high - window_before[31:16] - {15'd0, ~open_low_carry};
-  assign window_opens    = (state == ARMED) & open_next & ~abandon;
 
   // ---------------------------------------------------------------------------
   // Stage flags

@@ -37,7 +37,6 @@ module pae_grant_port (
   output logic        arm_req,
   input  logic        arm_ack,
   output logic [2:0]  arm_tag,
-  output logic [31:0] arm_before,
   output logic [31:0] arm_end,
   output logic [7:0]  arm_scale,
   output logic [15:0] arm_disp,
@@ -54,8 +53,8 @@ module pae_grant_port (
   localparam logic [1:0] ARM_WAIT = 2'd3;
 
   // time_now lags the time base by one cycle and arm_req rises three cycles
-  // after open_now, so the detector holds the request through the clk_quarter
-  // cycle before the window and can start at its first beat.
+  // after open_now, so the request rises at the clk_quarter edge before the
+  // window and the detector opens it at the next one.
   localparam logic [31:0] ARM_LEAD = 32'd5;
 
   // ---------------------------------------------------------------------------
@@ -315,15 +314,12 @@ module pae_grant_port (
     end
   end
 
-  // The detector compares the time base with the last clk_quarter cycle
-  // before the window, to open at the edge that leaves it
   always_ff @(posedge clk_quarter) begin
     if (arm_state == ARM_WORD) begin
-      arm_tag    <= entry_tag[arm_index];
-      arm_before <= entry_start[arm_index] - 32'd1;
-      arm_end    <= entry_end[arm_index];
-      arm_disp   <= context_word[15:0];
-      arm_scale  <= context_word[23:16];
+      arm_tag   <= entry_tag[arm_index];
+      arm_end   <= entry_end[arm_index];
+      arm_disp  <= context_word[15:0];
+      arm_scale <= context_word[23:16];
     end
   end
 
