@@ -93,7 +93,8 @@ module pae_detector (
   // The grant port raises arm_req at the clk_quarter edge before the window,
   // or later, so the window opens at the first clk_quarter edge after the
   // request is taken. That is the edge at which the time base reaches
-  // grant_start whenever the detector is free in the cycle before it.
+  // grant_start whenever the detector takes the request in the clk_quarter
+  // cycle before the window.
   assign window_opens = (state == ARMED) & (phase == 2'd3) & ~abandon;
 
   // ---------------------------------------------------------------------------
