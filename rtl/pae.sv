@@ -233,6 +233,7 @@ module pae #(
     .half_reset    (half_reset),
     .quarter_reset (quarter_reset),
     .scan_en       (scan_en),
+    .phase         (phase),
     .time_base     (time_base),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),

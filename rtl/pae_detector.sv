@@ -8,6 +8,7 @@ module pae_detector (
   input  logic         half_reset,
   input  logic         quarter_reset,
   input  logic         scan_en,
+  input  logic [1:0]   phase,
   input  logic [31:0]  time_base,
   input  logic         beat_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -43,6 +44,7 @@ module pae_detector (
 
   typedef enum logic [3:0] {
     IDLE,
+    ARMED,
     SEARCH,
     VERIFY,
     SEEK,
@@ -66,6 +68,7 @@ module pae_detector (
   logic   gate_enable;
   logic   abandon;
   logic   arm_take;
+  logic   window_opens;
   logic   collecting;
 
   // ---------------------------------------------------------------------------
@@ -87,6 +90,13 @@ module pae_detector (
   assign arm_take   = (state == IDLE) & arm_req & ~arm_ack & ~abandon;
   assign collecting = (state == SEARCH) | (state == VERIFY) | (state == SEEK);
 
+  // The grant port raises arm_req at the clk_quarter edge before the window,
+  // or later, so the window opens at the first clk_quarter edge after the
+  // request is taken. That is the edge at which the time base reaches
+  // grant_start whenever the detector takes the request in the clk_quarter
+  // cycle before the window.
+  assign window_opens = (state == ARMED) & (phase == 2'd3) & ~abandon;
+
   // ---------------------------------------------------------------------------
   // Arm handshake and window settings
   // ---------------------------------------------------------------------------
@@ -106,10 +116,12 @@ module pae_detector (
   logic [11:0] threshold1_eff;
   logic [11:0] threshold2_eff;
 
+  // The acknowledge waits for the window's first beat, so a core reset in the
+  // cycles before it leaves the request to be taken again after the release.
   always_ff @(posedge clk) begin
     if (core_reset || quarter_reset) begin
       arm_ack <= 1'b0;
-    end else if (arm_take) begin
+    end else if (window_opens) begin
       arm_ack <= 1'b1;
     end else if (!arm_req) begin
       arm_ack <= 1'b0;
@@ -432,6 +444,12 @@ module pae_detector (
       case (state)
         IDLE: begin
           if (arm_take) begin
+            state <= ARMED;
+          end
+        end
+
+        ARMED: begin
+          if (window_opens) begin
             state <= SEARCH;
           end
         end

@@ -52,6 +52,11 @@ module pae_grant_port (
   localparam logic [1:0] ARM_WORD = 2'd2;
   localparam logic [1:0] ARM_WAIT = 2'd3;
 
+  // time_now lags the time base by one cycle and arm_req rises three cycles
+  // after open_now, so the request rises at the clk_quarter edge before the
+  // window and the detector opens it at the next one.
+  localparam logic [31:0] ARM_LEAD = 32'd5;
+
   // ---------------------------------------------------------------------------
   // Queue state
   // ---------------------------------------------------------------------------
@@ -90,7 +95,7 @@ module pae_grant_port (
   logic [1:0]  candidate_index;
   logic        candidate_ready;
   logic        window_closed;
-  logic        start_reached;
+  logic        start_near;
   logic        close_now;
   logic        open_now;
   logic        arm_done;
@@ -139,9 +144,9 @@ module pae_grant_port (
 
   assign candidate_ready = candidate_found & entry_pushed[candidate_index] & ~half_reset;
   assign window_closed   = reached(time_now, entry_end[candidate_index]);
-  assign start_reached   = reached(time_now, entry_start[candidate_index]);
+  assign start_near      = reached(time_now + ARM_LEAD, entry_start[candidate_index]);
   assign close_now       = (arm_state == ARM_IDLE) & candidate_ready & window_closed;
-  assign open_now        = (arm_state == ARM_IDLE) & candidate_ready & ~window_closed & start_reached & ~arm_ack;
+  assign open_now        = (arm_state == ARM_IDLE) & candidate_ready & ~window_closed & start_near & ~arm_ack;
   assign arm_done        = (arm_state == ARM_WAIT) & arm_ack;
   assign arm_entry_live  = entry_valid[arm_index] & (entry_tag[arm_index] == arm_tag);
   assign push_direct     = accept & ~half_reset & ~replay_found;
@@ -285,8 +290,10 @@ module pae_grant_port (
             arm_state <= ARM_IDLE;
           end
         end
+        // A clk_half reset aborts the entry, so its request is withdrawn.
+        // The detector is held idle meanwhile and cannot take it.
         default: begin
-          if (arm_ack) begin
+          if (arm_ack || half_reset) begin
             arm_req   <= 1'b0;
             arm_state <= ARM_IDLE;
           end
@@ -301,18 +308,24 @@ module pae_grant_port (
     end
   end
 
-  // Context word arrives in ARM_WORD, one cycle after the read
+  // Settings are taken at the edge that reads the context word, which
+  // arrives in ARM_WORD
   always_ff @(posedge clk_quarter) begin
-    if (arm_state == ARM_WORD) begin
-      arm_tag     <= entry_tag[arm_index];
-      arm_end     <= entry_end[arm_index];
-      arm_disp    <= context_word[15:0];
-      arm_scale   <= context_word[23:16];
+    if (arm_state == ARM_READ) begin
       arm_t1      <= det_thr;
       arm_t2      <= verify_t2;
       arm_verify  <= verify_count;
       arm_post    <= post_beats;
       arm_timeout <= end_timeout;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (arm_state == ARM_WORD) begin
+      arm_tag   <= entry_tag[arm_index];
+      arm_end   <= entry_end[arm_index];
+      arm_disp  <= context_word[15:0];
+      arm_scale <= context_word[23:16];
     end
   end
 
