@@ -118,8 +118,11 @@ module pae_detector (
 
   // The acknowledge waits for the window's first beat, so a core reset in the
   // cycles before it leaves the request to be taken again after the release.
+  // A core reset does not clear an acknowledge already given, because the
+  // grant port may not have seen it yet and would then keep a request whose
+  // window the reset has closed.
   always_ff @(posedge clk) begin
-    if (core_reset || quarter_reset) begin
+    if (quarter_reset) begin
       arm_ack <= 1'b0;
     end else if (window_opens) begin
       arm_ack <= 1'b1;
