@@ -261,9 +261,14 @@ Address             Name         Access  Description
 ==================  ===========  ======  ====================================================
 
 Register values outside their stated ranges are clipped to the range when
-used. Thresholds, verify count, post beats and end timeout are taken by the
-detector when a window opens, the peak threshold and the active page by the
-correlator when it accepts a burst.
+used. A window takes the thresholds, verify count, post beats and end
+timeout, and reads its ONU's context word, in one clk_quarter cycle. That is
+the cycle in which the time base reads grant_start - 3, or, where it is
+later, the second clk_quarter cycle after the edge at which the grant is
+accepted or after the edge at which the previous grant's window opens. A
+register write executed in that cycle or later, and a context write in that
+cycle, apply to later windows only. The peak threshold and the active page
+are taken by the correlator when it accepts a burst.
 
 A read of CTX_LO or CTX_HI reads the context SRAM and returns the stored
 half. The context word holds the dispersion coefficient C in bits 15:0
@@ -462,22 +467,26 @@ The outcomes below hold where two requests meet on one address or resource.
 ==========================================  ===================================================
 Case                                        Outcome
 ==========================================  ===================================================
-Context write and window opening of the     the window reads the old word; the write completes
-same ONU in one clk_quarter cycle           after it
-Context read and window opening             the window's read goes first; the ring read waits
+Context write of an ONU in the clk_quarter  the window reads the old word; the write completes
+cycle in which a window of that ONU takes   after it
+its settings (section 5.3)
+Context read in the cycle in which a        the window's read goes first; the ring read waits
+window takes its settings
 Template write to the page that a burst     the write waits until that burst's result is sent,
 holds                                       then takes effect and is acknowledged, or gets an
                                             error response if rst_half_n drops the burst
 Template write to a page no burst holds     takes effect in the first clk_half cycle in which
                                             the lanes do not use that template SRAM
 CONTROL write during a burst                the burst keeps the page it took
-Threshold write while a window is open      the open window keeps the values it took
+Threshold write after a window has taken    the window keeps the values it took
+its settings (section 5.3)
 Grant offered with 4 outstanding            not accepted (grant_ready low)
 Grant accepted as a result is sent          independent; order of results is grant order
 Window already closed when its grant        closed as not found without arming the detector
 reaches the detector
-Window opening while the detector or        the detector is armed when it is free, for the
-capture buffer is still busy                rest of the window. The detector is free at most
+Window opening while the detector or        the detector is armed when it is free and examines
+capture buffer is still busy                the window from the next clk_quarter edge, for the
+                                            rest of the window. The detector is free at most
                                             300 clk_half cycles after the last post beat, or
                                             after the previous burst's result when the
                                             correlator was busy

@@ -91,10 +91,14 @@ phase[1:0]                     clock control       phase count (section 2.2)
 time_base[31:0]                clock control       time base, stable through each clk_quarter cycle
 beat_symbol[19:0]              clock control       symbol count of the beat in the ingress register
 beat_valid, beat_data          ingress             registered rx beat
-arm_req, arm_ack               grant port,         start of a window, with payload arm_tag[2:0], arm_onu[7:0],
+arm_req, arm_ack               grant port,         start of a window, with payload arm_tag[2:0],
                                detector            arm_end[31:0], arm_scale[7:0], arm_disp[15:0],
                                                    arm_t1[7:0], arm_t2[7:0], arm_verify[3:0],
-                                                   arm_post[6:0], arm_timeout[15:0]
+                                                   arm_post[6:0], arm_timeout[15:0]. The grant port
+                                                   raises arm_req at the clk_quarter edge before the
+                                                   window or later, and the detector acknowledges at
+                                                   the first clk_quarter edge after it takes the
+                                                   request, when the window opens.
 done_req, done_ack             detector,           a window that ended without a burst, with payload
                                result port         done_tag[2:0], done_status[3:0] (not found or rejected)
 burst_req, burst_ack           detector,           a confirmed burst, with payload burst_tag[2:0],
