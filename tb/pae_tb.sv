@@ -1211,7 +1211,8 @@ module pae_tb;
 
   // Core resets during burst 2, in window 4 before its burst, during the
   // window loads of bursts 5 to 7, in an empty window while the next one
-  // waits, and after a clk_quarter reset
+  // waits, at burst hand-overs, at window openings, and after a clk_quarter
+  // reset
   task automatic run_reset_core();
     longint      assert_at;
     longint      release_at;
@@ -1265,6 +1266,7 @@ module pae_tb;
     wait (rst_core_n === 1'b1);
 
     run_core_handover();
+    run_opening_rounds();
 
     // The clk_quarter reset below would close a lost grant as aborted, so
     // the waiting window's result must be in by then.
@@ -1352,6 +1354,66 @@ module pae_tb;
     list_add(onu, (quiet_start + 1600) / 4, 16, '0, -1, EXPECT_NOT_FOUND, 1'b0);
     list_hold[list_count - 1] = quiet_start + 600;
   endfunction
+
+  // Core resets at a window opening. Window A is long and empty. In each
+  // round rst_core_n falls one clk_core cycle later against A's opening, so
+  // the core reset, which takes hold at the third clk_core edge after the
+  // fall, lands 1 to 9 cycles after the opening edge. The grant port sees
+  // the arm acknowledge only at the next clk_quarter edge, so a reset in
+  // between must still close A as aborted and leave no request for it. Window
+  // B opens inside A's window soon after the release and gets a copy of
+  // burst 3, which must be found, as must a last copy after the rounds.
+  localparam int     OPENING_ROUNDS  = 9;
+  localparam int     OPENING_LENGTH  = 2000;
+  localparam longint OPENING_SPACING = 9000;
+  localparam longint OPENING_COPY    = 400;
+
+  int opening_first [OPENING_ROUNDS];
+
+  function automatic void add_opening_rounds();
+    longint base;
+    longint open;
+    base = ((last_stream_offset() + RESULT_WAIT + 1000) / 4) * 4;
+    for (int r = 0; r < OPENING_ROUNDS; r++) begin
+      open             = base + r * OPENING_SPACING;
+      opening_first[r] = list_count;
+      list_add(list_onu[0], open / 4, OPENING_LENGTH, '0, -1, EXPECT_ABORTED, 1'b0);
+      add_burst_copy(open + OPENING_COPY, EXPECT_EXACT);
+    end
+    add_burst_copy(base + OPENING_ROUNDS * OPENING_SPACING + OPENING_COPY, EXPECT_EXACT);
+  endfunction
+
+  task automatic run_opening_rounds();
+    int     first;
+    int     hold;
+    longint open;
+    longint fall;
+
+    for (int r = 0; r < OPENING_ROUNDS; r++) begin
+      first = opening_first[r];
+      hold  = r + 1;
+      open  = window_open(first);
+      fall  = open + hold - 3;
+      at_offset(fall - 8, 4, "core reset at a window opening");
+      if (!outstanding(first) || !outstanding(first + 1)) begin
+        fail($sformatf("round %0d: grants %0d and %0d not accepted before the core reset", r, first, first + 1));
+      end
+      core_reset_after(fall, 4 + 2 * r, "core reset at a window opening");
+
+      // Results of A and B
+      while (list_result_cycle[first + 1] < 0 && now_offset() < open + OPENING_SPACING - 200) begin
+        @(negedge clk_core);
+      end
+      if (list_result_cycle[first] < 0 || list_result_status[first] != ABORTED) begin
+        fail($sformatf("round %0d: grant %0d has status %0d, expected aborted (core reset %0d cycles into its window)",
+                       r, first, list_result_status[first], hold));
+      end
+      if (list_result_cycle[first + 1] < 0 || list_result_status[first + 1] != FOUND) begin
+        fail($sformatf("round %0d: grant %0d has status %0d, expected found (core reset %0d cycles into window A)",
+                       r, first + 1, list_result_status[first + 1], hold));
+      end
+    end
+  endtask
 
   // Offset of the end mark beat of a found burst, from its expected timing.
   // Window beat 0 lies 13 beats before the end mark, and the lag moves the
@@ -2468,6 +2530,7 @@ module pae_tb;
         for (int g = 5; g < 8; g++) list_kind[g] = EXPECT_ABORTED;
         add_waiting_windows();
         add_handover_windows();
+        add_opening_rounds();
         add_quiet_windows();
         skip_allowed = 1'b1;
         if (!beat_at(list_confirm[2] + 308)) add_extra_beat(list_confirm[2] + 308);
