@@ -2349,10 +2349,30 @@ module pae_tb;
   localparam longint PAIR_RELEASE = 136;
   localparam int     PAIR_PULSES  = 12;
 
+  // The beat sampled at the core edge that ends the cycle at this stream
+  // offset takes the time base of the next cycle.
+  function automatic longint beat_time_base(longint offset);
+    return (offset + 1) / 4;
+  endfunction
+
+  // Window g ends one clk_quarter cycle after the time base of its confirm
+  // beat, so a time base even one cycle ahead of the bench's closes it
+  // unconfirmed. With before_confirm it ends at that time base and closes
+  // as not found, unless the time base is behind the bench's.
+  function automatic void end_at_confirm(int g, bit before_confirm);
+    longint window_end;
+    window_end = beat_time_base(list_confirm[g]) + (before_confirm ? 0 : 1);
+    if (list_confirm[g] < 0 || window_end - list_start[g] < 8) begin
+      fail($sformatf("window %0d cannot end at its confirm beat", g));
+      return;
+    end
+    list_length[g] = int'(window_end - list_start[g]);
+    if (before_confirm) list_expect[g] = {132'd0, list_onu[g][7:0], NOT_FOUND};
+  endfunction
+
   function automatic void build_sync_list();
     longint middle;
     longint first_beat;
-    longint close;
     longint pair_at;
     build_plain_list();
     middle = (window_close(3) + window_open(4)) / 2;
@@ -2363,19 +2383,18 @@ module pae_tb;
     for (longint offset = middle - 2; offset <= middle + 20; offset++) add_extra_beat(offset);
     sync_reset_offset = middle;
 
-    // Window 0 opens eight clk_quarter cycles before its burst, so a time
-    // base that lags the staggered power-up's pulses misses the preamble.
+    // Windows 0 and 1 after the staggered power-up
     first_beat = -1;
     for (int i = 0; i < beat_count && first_beat < 0; i++) begin
       if (beat_time[i] >= window_open(0)) first_beat = beat_time[i];
     end
-    close          = window_close(0);
-    list_start[0]  = (first_beat - 32) / 4;
-    list_length[0] = int'(close / 4 - list_start[0]);
+    list_start[0] = (first_beat - 32) / 4;
     if (first_beat < 0 || list_start[0] < 8 || window_open(0) >= first_beat) begin
       fail("window 0 cannot be moved next to its burst");
       return;
     end
+    end_at_confirm(0, 1'b0);
+    end_at_confirm(1, 1'b1);
 
     // rst_core_n and rst_half_n together after window 5, with beats during
     // the reset. The train starts in clk_core phase 1 of the stream, so its
