@@ -119,14 +119,17 @@ module pae_tb;
   // ===========================================================================
 
   real period_ns = 1.0;
+  bit  core_clock_held = 1'b0;
 
+  // A held clock stops low
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
     // verilator lint_off ZERODLY
     forever begin
-      #(period_ns / 2.0) clk_core = ~clk_core;
+      #(period_ns / 2.0);
+      if (!core_clock_held || clk_core) clk_core = ~clk_core;
     end
     // verilator lint_on ZERODLY
   end
@@ -2331,23 +2334,38 @@ module pae_tb;
     at_offset(pair_train_offset - 8, 0, "pair reset");
     first = stream_start + pair_train_offset;
     if (phase != (pair_train_offset - 8) % 4) fail("pair reset train is not in phase");
-    sync_train_first = first;
-    sync_train_last  = first + (PAIR_PULSES - 1) * SYNC_SPACING;
-    core_assert_at   = first + PAIR_ASSERT;
-    half_assert_at   = first + PAIR_ASSERT;
-    core_release_at  = first + PAIR_RELEASE;
-    half_release_at  = first + PAIR_RELEASE;
-    while (cycle < sync_train_last + 8) @(negedge clk_core);
+    train_with_resets(first, 1'b1, 1'b1, 1'b0);
     reg_expect(REG_STATUS, 32'd0, "STATUS after sync pulses during rst_core_n and rst_half_n");
   endtask
 
   longint sync_reset_offset = -1;
   longint pair_train_offset = -1;
 
-  // Pair reset timing in core cycles from the first pulse of its train
-  localparam longint PAIR_ASSERT  = 40;
-  localparam longint PAIR_RELEASE = 136;
-  localparam int     PAIR_PULSES  = 12;
+  // Reset timing in core cycles from the first pulse of a train. Every
+  // reset edge comes eight cycles after a pulse.
+  localparam longint TRAIN_ASSERT  = 40;
+  localparam longint TRAIN_RELEASE = 136;
+  localparam int     TRAIN_PULSES  = 12;
+
+  // Sync pulses every 16 cycles from the first, with the chosen core-derived
+  // resets low for 96 cycles in the middle of the train
+  task automatic train_with_resets(longint first, bit core, bit half, bit quarter);
+    sync_train_first = first;
+    sync_train_last  = first + (TRAIN_PULSES - 1) * SYNC_SPACING;
+    if (core) begin
+      core_assert_at  = first + TRAIN_ASSERT;
+      core_release_at = first + TRAIN_RELEASE;
+    end
+    if (half) begin
+      half_assert_at  = first + TRAIN_ASSERT;
+      half_release_at = first + TRAIN_RELEASE;
+    end
+    if (quarter) begin
+      quarter_assert_at  = first + TRAIN_ASSERT;
+      quarter_release_at = first + TRAIN_RELEASE;
+    end
+    while (cycle < sync_train_last + 8) @(negedge clk_core);
+  endtask
 
   // The beat sampled at the core edge that ends the cycle at this stream
   // offset takes the time base of the next cycle.
@@ -2370,9 +2388,27 @@ module pae_tb;
     if (before_confirm) list_expect[g] = {132'd0, list_onu[g][7:0], NOT_FOUND};
   endfunction
 
+  // Window 0 opens eight clk_quarter cycles before its burst, so a time base
+  // far behind the bench's misses the preamble, and ends one cycle after its
+  // confirm. Window 1 ends at its confirm.
+  function automatic bit place_first_windows();
+    longint first_beat;
+    first_beat = -1;
+    for (int i = 0; i < beat_count && first_beat < 0; i++) begin
+      if (beat_time[i] >= window_open(0)) first_beat = beat_time[i];
+    end
+    list_start[0] = (first_beat - 32) / 4;
+    if (first_beat < 0 || list_start[0] < 8 || window_open(0) >= first_beat) begin
+      fail("window 0 cannot be moved next to its burst");
+      return 1'b0;
+    end
+    end_at_confirm(0, 1'b0);
+    end_at_confirm(1, 1'b1);
+    return 1'b1;
+  endfunction
+
   function automatic void build_sync_list();
     longint middle;
-    longint first_beat;
     longint pair_at;
     build_plain_list();
     middle = (window_close(3) + window_open(4)) / 2;
@@ -2384,17 +2420,7 @@ module pae_tb;
     sync_reset_offset = middle;
 
     // Windows 0 and 1 after the staggered power-up
-    first_beat = -1;
-    for (int i = 0; i < beat_count && first_beat < 0; i++) begin
-      if (beat_time[i] >= window_open(0)) first_beat = beat_time[i];
-    end
-    list_start[0] = (first_beat - 32) / 4;
-    if (first_beat < 0 || list_start[0] < 8 || window_open(0) >= first_beat) begin
-      fail("window 0 cannot be moved next to its burst");
-      return;
-    end
-    end_at_confirm(0, 1'b0);
-    end_at_confirm(1, 1'b1);
+    if (!place_first_windows()) return;
 
     // rst_core_n and rst_half_n together after window 5, with beats during
     // the reset. The train starts in clk_core phase 1 of the stream, so its
@@ -2404,10 +2430,126 @@ module pae_tb;
       return;
     end
     pair_train_offset = ((window_close(5) + 600) / 4) * 4 + 1;
-    pair_at           = pair_train_offset + PAIR_ASSERT;
+    pair_at           = pair_train_offset + TRAIN_ASSERT;
     for (longint offset = pair_at + 8; offset < pair_at + 24; offset++) add_extra_beat(offset);
-    for (int g = 6; g < list_count; g++) list_hold[g] = pair_train_offset + PAIR_RELEASE + 16;
+    for (int g = 6; g < list_count; g++) list_hold[g] = pair_train_offset + TRAIN_RELEASE + 16;
   endfunction
+
+  // A clk_quarter reset returns the registers to their reset values
+  task automatic rewrite_registers();
+    logic [31:0] data;
+    for (int i = 0; i < config_count; i++) begin
+      if (config_memory[i][47:32] < CONTEXT_BASE) begin
+        ring_transact({config_memory[i][63:60], 4'd0, config_memory[i][55:0]}, OP_WRITE_ACK, data);
+      end
+    end
+  endtask
+
+  // Bursts 0 and 1 of the case again, in windows placed as in the first
+  // stream. The symbol count runs on from the last load.
+  task automatic run_short_stream();
+    int limit;
+    beat_count = int'(count_memory[1]);
+    build_plain_list();
+    limit = 0;
+    while (limit < beat_count && beat_time[limit] < window_close(1)) limit++;
+    beat_count = limit;
+    list_count = 2;
+    if (!place_first_windows()) return;
+    for (int g = 0; g < list_count; g++) begin
+      if (list_expect[g][3:0] == FOUND) begin
+        list_expect[g][31:12] = list_expect[g][31:12] + 20'(16 * beats_sent);
+      end
+    end
+    last_result_grant = -1;
+    start_stream();
+    finish_stream();
+  endtask
+
+  // Every other choice of one or two core-derived resets while sync pulses
+  // run, with the block idle and STATUS bit 0 set by a pulse out of phase
+  // before each. No pulse may load the dividers or clear the counters or the
+  // bit, so the bit stays set and the next stream's windows open on the
+  // bench's time base. Four beats are sent during each reset.
+  task automatic run_partial_resets();
+    logic [2:0] choices [5];
+    string      names   [5];
+    longint     first;
+    longint     beat_offset;
+    choices = '{3'b101, 3'b011, 3'b100, 3'b010, 3'b001};
+    names   = '{"rst_core_n and rst_quarter_n", "rst_half_n and rst_quarter_n", "rst_core_n",
+                "rst_half_n", "rst_quarter_n"};
+
+    foreach (choices[i]) begin
+      send_sync(3);
+      @(negedge clk_core);
+      while (phase != 1) @(negedge clk_core);
+      first       = cycle + SYNC_SPACING;
+      beat_offset = first - stream_start + TRAIN_ASSERT + 8;
+      for (longint offset = beat_offset; offset < beat_offset + 4; offset++) add_extra_beat(offset);
+      train_with_resets(first, choices[i][2], choices[i][1], choices[i][0]);
+      wait_drop_window();
+      reg_expect(REG_STATUS, 32'd1, {"STATUS after sync pulses during ", names[i]});
+      if (choices[i][0]) rewrite_registers();
+    end
+    reg_write(REG_STATUS, 32'd1);
+    reg_expect(REG_STATUS, 32'd0, "STATUS after clearing the partial resets' bit");
+  endtask
+
+  // test_mode changes only with clk_core stopped, here low in phase 3, where
+  // both divided clocks are low, so the bypass muxes make no edge.
+  task automatic set_test_mode(bit value);
+    @(negedge clk_core);
+    while (phase != 3) @(negedge clk_core);
+    core_clock_held = 1'b1;
+    #(4.0 * period_ns);
+    test_mode = value;
+    #(4.0 * period_ns);
+    core_clock_held = 1'b0;
+  endtask
+
+  // With test_mode high and scan_en low the divided clocks are clk_core: a
+  // register access needs clk_quarter and a template write clk_half. After
+  // test_mode falls the block starts up again with all three core-derived
+  // resets and a load that moves the phase by two cycles, which also clears
+  // STATUS.
+  task automatic run_test_mode();
+    logic [15:0] first;
+    logic [15:0] second;
+    longint      acknowledged;
+
+    send_sync(3);
+    reg_expect(REG_STATUS, 32'd1, "STATUS before test mode");
+
+    // Accesses in test mode
+    set_test_mode(1'b1);
+    reg_expect(REG_ID, ID_VALUE, "ID in test mode");
+    reg_write(REG_DET_THR, 32'h5A);
+    reg_expect(REG_DET_THR, 32'h5A, "DET_THR written in test mode");
+    first  = template_address(0, 0, 0);
+    second = template_address(0, 0, 128);
+    if (!config_has(first) || !config_has(second)) fail("template 0 bin 0 is not configured");
+    word_write(first, config_value(first, 0), second, config_value(second, 0), acknowledged);
+    set_test_mode(1'b0);
+
+    // Start-up again
+    @(negedge clk_core);
+    core_assert_at    = cycle + 1;
+    half_assert_at    = cycle + 1;
+    quarter_assert_at = cycle + 1;
+    while (cycle < core_assert_at + 24) @(negedge clk_core);
+    send_sync(0);
+    core_release_at    = cycle + 8;
+    half_release_at    = cycle + 8;
+    quarter_release_at = cycle + 8;
+    while (cycle <= core_release_at) @(negedge clk_core);
+
+    // The load clears the symbol count
+    beats_sent = 0;
+    wait_drop_window();
+    reg_expect(REG_STATUS, 32'd0, "STATUS after a reset of all three core-derived domains");
+    rewrite_registers();
+  endtask
 
   // Second case in the same run. The symbol count runs on from the first
   // stream, so every found timing moves by 16 symbols for each beat sent.
@@ -2531,6 +2673,12 @@ module pae_tb;
 
     finish_stream();
     if (test_name == "outcomes") run_next_case("limits");
+    if (test_name == "sync") begin
+      run_partial_resets();
+      run_short_stream();
+      run_test_mode();
+      run_short_stream();
+    end
     if (test_name == "grants") run_opening_case();
 
     // Verdict
