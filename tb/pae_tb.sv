@@ -1915,6 +1915,7 @@ module pae_tb;
     end
 
     run_quarter_rounds();
+    run_quarter_waiting();
   endtask
 
   // Ring reset during a held-page write
@@ -1990,6 +1991,8 @@ module pae_tb;
     if (list_result_cycle[burst] < 0) begin
       fail("request after the short ring reset answered before the burst result");
     end
+
+    run_ring_waiting();
   endtask
 
   // Grant port cases
@@ -2199,6 +2202,249 @@ module pae_tb;
     // The first response waits behind passing flits while the second
     // request waits for the crossing
     ring_masters(1, 0, 1, 0, 2, 24, "two requests followed by passing flits");
+  endtask
+
+  // Two ring masters as in ring_masters, with a reset pulse while requests
+  // wait at the node. Master 0 reads ID and master 1 writes DET_THR, three
+  // requests each. Master lead starts on a clk_ring cycle of the given
+  // parity, which sets the clk_quarter phase, and the other one a cycle
+  // later. The pin falls delay cycles after the second request is sent and
+  // stays low for RESET_LOW cycles. Nothing is sent from the fall until the
+  // node takes requests again, and a master repeats a dropped request with a
+  // new tag. waited tells whether a request waited as the node entered reset.
+  localparam int     RESET_REQUESTS = 3;
+  localparam int     RESET_ATTEMPTS = 16;
+  localparam longint RESET_LOW      = 6;
+  localparam logic [31:0] DET_THR_RESET = 32'h60;
+
+  // Attempt states
+  localparam int SENT      = 0;
+  localparam int ANSWERED  = 1;
+  localparam int IN_CROSS  = 2;
+  localparam int DROPPED   = 3;
+  localparam int GIVEN_UP  = 4;
+
+  task automatic reset_masters(input bit ring_pin, input int lead, input int parity, input longint delay,
+                               input string what,
+                               output bit waited);
+    logic [63:0] flit     [RESET_ATTEMPTS];
+    int          owner    [RESET_ATTEMPTS];
+    longint      sent_at  [RESET_ATTEMPTS];
+    int          state    [RESET_ATTEMPTS];
+    int          attempts;
+    int          done     [2];
+    int          active   [2];
+    longint      start    [2];
+    longint      begin_cycle;
+    longint      fall;
+    longint      rise;
+    longint      oldest;
+    int          outstanding;
+    bit          hold;
+    bit          matched;
+    bit          slot_taken;
+    logic [63:0] response;
+    logic [31:0] threshold;
+    logic [31:0] alternative;
+    logic [31:0] data;
+
+    // A clk_quarter pulse would abort grants, so the stream ends first
+    while ((grant_next < list_count || accepted.size() != 0) && now_offset() < last_stream_offset() + 20000) begin
+      @(negedge clk_core);
+    end
+    watchdog_ns = $realtime + 200000.0;
+
+    start[lead]     = 0;
+    start[1 - lead] = 1;
+    for (int m = 0; m < 2; m++) begin
+      done[m]   = 0;
+      active[m] = -1;
+    end
+    attempts    = 0;
+    waited      = 1'b0;
+    fall        = -1;
+    rise        = -1;
+    threshold   = DET_THR_RESET;
+    alternative = DET_THR_RESET;
+
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    @(negedge clk_ring);
+    while (ring_cycle % 2 != parity) @(negedge clk_ring);
+    begin_cycle = ring_cycle;
+
+    forever begin
+      // Let the monitor take this edge's flit first
+      #1;
+
+      // Responses
+      while (master_responses.size() > 0) begin
+        response = master_responses.pop_front();
+        matched  = 1'b0;
+        for (int i = 0; i < attempts; i++) begin
+          if (state[i] != ANSWERED && state[i] != GIVEN_UP && response[55:48] == flit[i][55:48]) begin
+            matched = 1'b1;
+            if (state[i] == DROPPED) begin
+              fail($sformatf("%s: ring request %h answered %h after the ring reset dropped it", what, flit[i],
+                             response));
+            end else if (flit[i][63:60] == OP_WRITE) begin
+              check_response(flit[i], response, OP_WRITE_ACK);
+
+              // The reset may have undone a write in the crossing
+              if (state[i] == IN_CROSS) begin
+                alternative = flit[i][31:0];
+              end else begin
+                threshold   = flit[i][31:0];
+                alternative = flit[i][31:0];
+              end
+            end else begin
+              check_response(flit[i], response, OP_READ_DATA);
+              if (response[31:0] != ID_VALUE) begin
+                fail($sformatf("%s: ring request %h read %h", what, flit[i], response[31:0]));
+              end
+            end
+            if (state[i] != DROPPED) begin
+              done[owner[i]]   = done[owner[i]] + 1;
+              active[owner[i]] = -1;
+            end
+            state[i] = ANSWERED;
+          end
+        end
+        if (!matched) fail($sformatf("%s: response %h matches no request", what, response));
+      end
+
+      // Requests the reset may drop. The node sees the fall by the third
+      // rising edge, and a waiting request enters the crossing at that edge
+      // at the latest, only if the response before it has left by the
+      // second. So only the oldest request unanswered at the second edge can
+      // be in the crossing at a clk_quarter reset, and it may be answered or
+      // not. A ring reset drops every request unanswered at the third edge.
+      if (fall >= 0 && ring_cycle == fall + (ring_pin ? 3 : 2)) begin
+        outstanding = 0;
+        oldest      = -1;
+        for (int i = 0; i < attempts; i++) begin
+          if (state[i] == SENT) begin
+            outstanding = outstanding + 1;
+            if (oldest < 0) oldest = i;
+            if (ring_pin) begin
+              state[i]         = DROPPED;
+              active[owner[i]] = -1;
+            end
+          end
+        end
+        waited = outstanding >= 2;
+        if (!ring_pin) begin
+          if (oldest >= 0) state[oldest] = IN_CROSS;
+          threshold   = DET_THR_RESET;
+          alternative = DET_THR_RESET;
+        end
+      end
+
+      // Lost requests
+      for (int i = 0; i < attempts; i++) begin
+        if (state[i] == SENT && ring_cycle - ((rise > sent_at[i]) ? rise : sent_at[i]) > MEET_WAIT) begin
+          fail($sformatf("%s: no response to ring request %h of master %0d, sent %0d cycles after the first",
+                         what, flit[i], owner[i], sent_at[i] - begin_cycle));
+          master_waiting.delete(flit[i][55:48]);
+          state[i]         = GIVEN_UP;
+          done[owner[i]]   = done[owner[i]] + 1;
+          active[owner[i]] = -1;
+        end
+        if ((state[i] == IN_CROSS || state[i] == DROPPED) && rise >= 0 &&
+            ring_cycle - rise > DROP_SETTLE) begin
+          master_waiting.delete(flit[i][55:48]);
+          if (state[i] == IN_CROSS) active[owner[i]] = -1;
+          state[i] = GIVEN_UP;
+        end
+      end
+      if (done[0] == RESET_REQUESTS && done[1] == RESET_REQUESTS && rise >= 0 &&
+          ring_cycle - rise > DROP_SETTLE) break;
+
+      // Next slot. A dropped request is sent again with the same data.
+      hold          = rst_quarter_n !== 1'b1 || rst_ring_n !== 1'b1 || ring_cycle < last_low_edge + DROP_WINDOW;
+      slot_taken    = 1'b0;
+      ring_in_valid = 1'b0;
+      for (int m = 0; m < 2; m++) begin
+        if (!hold && !slot_taken && active[m] < 0 && done[m] < RESET_REQUESTS &&
+            ring_cycle - begin_cycle >= start[m] && attempts < RESET_ATTEMPTS) begin
+          if (m == 0) begin
+            flit[attempts] = make_flit(OP_READ, REG_ID, 32'd0);
+          end else begin
+            flit[attempts] = make_flit(OP_WRITE, REG_DET_THR, 32'h30 + 32'(done[m]));
+          end
+          flit[attempts][55:48] = next_tag;
+          next_tag = (next_tag == 8'hDF) ? 8'h00 : next_tag + 8'h01;
+          master_waiting[flit[attempts][55:48]] = 1'b1;
+          owner[attempts]   = m;
+          sent_at[attempts] = ring_cycle;
+          state[attempts]   = SENT;
+          active[m]         = attempts;
+          attempts          = attempts + 1;
+          ring_in_valid     = 1'b1;
+          ring_in_data      = flit[attempts - 1];
+          slot_taken        = 1'b1;
+        end
+      end
+
+      // Pulse
+      if (fall < 0 && attempts >= 2 && ring_cycle == sent_at[1] + delay) begin
+        fall = ring_cycle;
+        if (ring_pin) rst_ring_n = 1'b0;
+        else rst_quarter_n = 1'b0;
+      end
+      if (fall >= 0 && rise < 0 && ring_cycle == fall + RESET_LOW) begin
+        rise = ring_cycle;
+        if (ring_pin) rst_ring_n = 1'b1;
+        else rst_quarter_n = 1'b1;
+      end
+
+      @(negedge clk_ring);
+    end
+
+    ring_in_valid = 1'b0;
+    ring_busy     = 1'b0;
+
+    // Waiting writes run after a clk_quarter reset, so the last one stands
+    reg_read(REG_DET_THR, data);
+    if (data != threshold && data != alternative) begin
+      fail($sformatf("%s: DET_THR reads %h, expected %h%s", what, data, threshold,
+                     (alternative != threshold) ? $sformatf(" or %h", alternative) : ""));
+    end
+  endtask
+
+  // Waiting requests across resets of either pin
+  task automatic run_quarter_waiting();
+    bit waited;
+    int cases;
+    cases = 0;
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int delay = 0; delay < 16; delay++) begin
+          reset_masters(1'b0, lead, parity, delay,
+                        $sformatf("clk_quarter reset %0d cycles after the second request, master %0d first, parity %0d",
+                                  delay, lead, parity), waited);
+          cases = cases + waited;
+        end
+      end
+    end
+    if (cases < 32) fail($sformatf("only %0d of 64 clk_quarter resets met a request waiting at the node", cases));
+  endtask
+
+  task automatic run_ring_waiting();
+    bit waited;
+    int cases;
+    cases = 0;
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int delay = 0; delay < 16; delay++) begin
+          reset_masters(1'b1, lead, parity, delay,
+                        $sformatf("ring reset %0d cycles after the second request, master %0d first, parity %0d",
+                                  delay, lead, parity), waited);
+          cases = cases + waited;
+        end
+      end
+    end
+    if (cases < 32) fail($sformatf("only %0d of 64 ring resets met a request waiting at the node", cases));
   endtask
 
   // Windows that open at the beat holding a preamble's first symbol, with
