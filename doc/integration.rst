@@ -20,13 +20,17 @@ M8 and M9 carry power only. Ports, registers and behaviour are given in the
 interface specification, and sizes, clocking and floorplan in the design
 specification.
 
-The block is not signed off: release 1.2 is tagged with the open items of
-section 11. The figures below come from run r19, the release run of 1.2
-(commit b3e49a0, built from an empty build folder), whose views are in
-``handoff``, unless another run is named. Against release 1.1 (run r13),
-every port buffer stands at its pin, the south test pins sit about 5 um
-east (since run r15), and the clock leaves, the SRAM launch registers'
-clocks and the data slew repair changed (section 3.3).
+The block is not signed off: release 1.3 is tagged with the open items of
+section 11. Its views in ``handoff`` come from run r21, the release run of
+1.3 (RTL and flow of commit 0e01d88, built from an empty build folder,
+sign-off at commit cc8c489). The figures below name their run. Those of
+run r19, the release run of 1.2, describe the same flow on the RTL of
+release 1.2; run r21's own figures are in its run record, and the clock
+figures of section 3.2 differ most (clk_core 396.6 ps latest at SS with
+93.4 ps of skew in run r21, against 386.6 and 64.5 ps in run r19). Against
+release 1.2, release 1.3 changes the RTL at the grant, result and ring
+ports (interface specification, sections 2.3, 5.1 and 8) and the window
+opening (section 7.2).
 
 2. Pins
 =======
@@ -426,7 +430,7 @@ Target                                    Writes
 
 The crossing report and the phase simulation result are kept in ``doc``
 beside these notes, each written by its generator and naming its run, both
-from run r19. The hand-off's small views of run r19 (LEF, Liberty, SDC and
+from run r21. The hand-off's small views of run r21 (LEF, Liberty, SDC and
 the manifest) are committed in ``handoff``.
 
 11. Open items
@@ -435,14 +439,15 @@ the manifest) are committed in ``handoff``.
 The items below stand open for integration. Every miss of the sign-off
 checks stands in the project's pending list with its figure.
 
-* The block is not signed off. On run r19 sign-off ends SIGNOFF OPEN:
+* The block is not signed off. On run r21 sign-off ends SIGNOFF OPEN:
   every check passes but gatesim, power and IR drop, which cannot run (see
   section 7.2).
-* The clk_core insertion at SS is 386.6 ps against the specification's
-  350 ps (sections 3.2 and 3.3). The chip must balance against the
-  figures of section 3.2, or the Liberty models' clock arcs, and not
-  against the limit.
+* The clk_core insertion at SS is 396.6 ps against the specification's
+  350 ps, and its skew 93.4 ps against 80 ps, in run r21 (386.6 and
+  64.5 ps in run r19, sections 3.2 and 3.3). The chip must balance against the
+  clock arcs of the hand-off's Liberty models (run r21), and not against
+  the limit or run r19's figures of section 3.2.
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run
-  r19 (the divider phase simulation result beside these notes).
+  r21 (the divider phase simulation result beside these notes).

@@ -11,161 +11,80 @@ clocks (clk_core, clk_half, clk_quarter, clk_ring).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run r19 (commit b3e49a0, release
-1.2): signal wires on M2 (light blue) to M7 (violet), the M6 supply straps
-in red, and the three SRAM columns in grey, their macros 2.16 um apart,
-with the ingress strip at the west edge and the logic of the detector and
+The picture is the routed design of run r21 (the RTL and flow of commit 0e01d88, release 1.3):
+signal wires on M2 (light blue) to M7 (violet), the M6 supply straps in
+red, and the three SRAM columns in grey, their macros 2.16 um apart, with
+the ingress strip at the west edge and the logic of the detector and
 correlator between the columns.
 
-**Status: not signed off. Release 1.2 is tagged (v1.2, commit b3e49a0)
-with open items.** Run r19 built commit b3e49a0 from a clean clone with an
-empty build folder and ran `make signoff`: the sign-off run ends
-**SIGNOFF OPEN**, 25 checks pass, and only gatesim, power and IR drop
-fail, on their `tool:` rows. `signoff run signoff/pae.toml --release` on
-the same build ends **SIGNOFF FAIL** (26 pass; gatesim, power and ir
-fail), since the release bars allow nothing
-open. Setup and hold are met in both modes at SS, TT and FF (worst setup
-+20.2 ps at SS), the clock slew (30.2 ps worst at TT), the data slew
-(290.3 ps at SS), routing, DRC, LVS, the RTL comparison and the crossing
-structure pass. Of the ten own checks, nine pass inside `make signoff`,
-the crossing arrivals among them (46.3 ps worst at SS against 50 ps);
-the clock check fails on the clk_core insertion delay alone (386.6 ps
-against 350 ps at SS), which eleven tree designs have missed (pending
-list and `runs/r19_release.rst`, section 9). The run record is
-`runs/r19_release.rst`, and release 1.2 is described in
-`doc/release-1.2.rst`. Releases 1.1 (v1.1, commit 9974488, run r13) and
-1.0 (v1.0, commit a61ca4e, run r10) are described in `doc/release-1.1.rst`
-and `doc/release-1.0.rst`.
+## Status
 
-Release 1.1 (run r13) ended SIGNOFF OPEN on the same three `tool:` rows,
-with the clk_core root buffer 50 um east of its pin, the result_data
-buffers about 3.6 kOhm of wire from their pins and clk_core insertion at
-396.9 ps (record `runs/r13_release.rst`).
+**Not signed off. Release 1.3 is tagged (v1.3, commit cc8c489)
+with open items.** Run r21 built the RTL and flow of that release from a
+clean clone with an empty build folder and ran `make signoff`: the
+sign-off run ends **SIGNOFF OPEN**, 25 checks pass, and only gatesim,
+power and IR drop fail, on their `tool:` rows. `signoff run
+signoff/pae.toml --release` on the same build ends **SIGNOFF FAIL**
+(26 pass; gatesim, power and ir fail), since the release bars allow nothing open. Setup and
+hold are met in both modes at SS, TT and FF (worst setup +14.4 ps at SS),
+as are the clock slew (35.3 ps worst at TT), the data slew (293.4 ps at
+SS), routing, DRC, LVS, the RTL comparison and the crossing structure. Of
+the ten own checks, nine pass inside `make signoff`, the crossing
+arrivals among them (49.4 ps worst at SS against 50 ps); the clock check
+fails on clk_core at SS, with an insertion delay of 396.6 ps (limit 350
+ps, missed since the first tree) and a skew of 93.4 ps (limit 80 ps, new
+in run r21). The run record is `runs/r21_release.rst`, and release 1.3 is
+described in `doc/release-1.3.rst`. Releases 1.2 (v1.2, b3e49a0, run
+r19), 1.1 (v1.1, 9974488, run r13) and 1.0 (v1.0, a61ca4e, run r10) are
+described in their release notes.
 
-After the release, run r14 built commit b12102a, which puts the clk_core
-root buffer at the clk_core pin (the tree stage had placed it 50 um east
-of the pin), from the trees on over a copy of run r13's stages up to
-placement. Its sign-off run also ends **SIGNOFF OPEN** with only the
-three `tool:` rows open, and the same eight own checks pass; clk_core
-insertion came down to 390.8 ps, still over 350 ps, and the worst crossing
-arrival to 37.5 ps (record `runs/r14_closure.rst`).
-
-Run r15, the first attempt at release 1.2, built commit 73e5ad2 from a
-clean clone with an empty build folder. It puts every port buffer at its
-pin (worst wire 1.67 um against the specification's 5 um) and ended
-**SIGNOFF FAIL** on the clock slew of three leaves (65.152 ps at TT on a
-lane 3 leaf that the tree stage had split only once, limit 60, and up to
-61.5 ps on two more); the clock check
-failed on clk_core insertion (386.0 ps at SS). A designed clock
-distribution was tried at the tree stage beside it (`make clock-trial`):
-on placement estimates it took clk_core insertion to 354.4 and 375.9 ps
-against 395.3 ps for the flow's tree, but failed the crossing target, the
-skew or the clock slew, so it was not routed (record
-`runs/r15_release.rst`, section 6).
-
-Run r16, the second attempt, built commit 0b71ae0 from a clean clone with
-an empty build folder; its tree stage splits a loose leaf until every part
-spans 25 um or less. The lane 3 leaf now passes, but the sign-off run ends
-**SIGNOFF FAIL** on the data slew of the lane 2 and 3 clock gate enables
-(331.0 ps at SS against 320, one OAI21x1 driving both gates 100 um apart),
-with the clock slew of the two other leaves open (65.481 ps at TT on 10
-pins of a detector leaf and 61.6 ps on 7 pins of a clk_half leaf, both
-over since run r15) and the three `tool:` rows. Nine of ten own checks pass;
-the clock check fails on clk_core insertion (384.3 ps at SS). The hold
-ECO now also repairs data slew on sign-off's extraction (commit
-63537c3); run r17 applied it to run r16's routed database, where
-sign-off's electrical and slack checks then passed, but no build from an
-empty folder has it yet. Release 1.2 is therefore still not made, and no
-tag was set (record `runs/r16_release.rst`).
-
-Run r18, the third attempt, built commit 1315bfe from a clean clone with
-an empty build folder; its tree stage also splits every leaf of more than
-30 sinks. Its sign-off run ends **SIGNOFF OPEN** with only the three
-`tool:` rows open, the first such build from an empty folder since run
-r13: the clock slew is 29.7 ps worst at TT (limit 60) and the data slew
-284.4 ps at SS (limit 320). Eight of ten own checks pass; the clock check
-fails on clk_core insertion (388.5 ps at SS), and the crossing check on
-two pairs at SS, the clk_core reset synchronizer to the lane 3 work banks
-(+54.1 and +51.0 ps against 50 ps). The tree stage now puts a delay stage
-on the clock pin of such an SRAM's launch registers (commit b3e49a0, tried
-at the tree stage on run r18's placement: worst pair -32.9 ps at SS). No
-release was made from run r18 (record `runs/r18_release.rst`). Run r19 (the release run of 1.2, above) builds that fix.
-
-Run r20 (record `runs/r20_tree_trials.rst`) tried a third approach to
-the clk_core target at the tree stage on run r19's placement, rebuilt
-from commit 2ece0ff: copies of the clock gates at the leaves, the clock
-generation cells side by side, and a branch level under crowded parents
-(trial switches of `flow/cts.tcl`, off by default, `make tree-trial`). The
-best trial (B) gives a clk_core latest leaf of 387.4 ps on placement
-estimates, against 397.6 ps for the flow's tree on the same placement,
-and misses the clock slew at its 656 gate copies (136.3 ps at SS), so
-nothing was routed and **release 1.3 is not made**. The lowest clk_core
-insertion that the `shift` and crossing windows allow (`make
-clock-window`, specification section 4.4) is 362.1 ps for run r19's final
-tree and 357.3 ps for trial B's estimate. The same run reran run r19's
-routed database through the ECO with a fix for the stop on a pin without
-access point (nets split on a global routing grid line are rerouted
-whole): the ECO's detailed route ran once, with no stop, to 0 markers,
-and `make signoff THREADS=12 ECO_THREADS=12` on that build ends
-**SIGNOFF OPEN** with only the three `tool:` rows, with run r19's figures
-(setup +20.2 ps at SS, hold +10.8 / +4.1 ps in `func` at SS / FF, clock
-slew 30.164 ps, 89,720 cells); its own checks read as run r19's, the
-clock check failing on clk_core insertion alone (386.6 ps). No
-release was made from that build: its flow is commit 2ece0ff with the
-ECO files of commit b4e2c65, and the target is missed.
+Against release 1.2, release 1.3 changes the RTL at the grant, result and
+ring ports and at the window opening, moves the divider flops into a
+module of their own (`pae_clock_divider`) so that mutants are drawn in the
+rest of the clock-control unit, and adds a bench case for each change;
+the interface specification, design specification and integration notes
+state the behaviours that were left for the reader to guess
+(`doc/release-1.3.rst`, section 2).
 
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
 columns come from `make signoff THREADS=12 ECO_THREADS=12` (signoff 1.6d,
 extracted parasitics) and the project's own checks inside it on the final
-database, each in a clean clone whose build folder began empty. Run r13
-built commit 9974488, release 1.1 (run r12, commit 6cb12b2, the same flow,
-gave the same figures). Run r18 built commit 1315bfe, with the port
-buffers at their pins (since run r15, commit 73e5ad2), loose clock leaves
-split until every part spans 25 um or less (since run r16, commit 0b71ae0;
-the figures of runs r15 and r16 are in their records), and every leaf of more than 30 sinks split, with the data slew repair of the
-hold ECO; its sign-off ran at commit 2d6acb4, which changes only the
-pending list. Run r19 built commit b3e49a0, release 1.2, which adds delay
-stages on the clock pins of the launch registers of late SRAMs. Run r17 (commit 63537c3) ran only the hold and slew ECO on run r16's
-routed database and a part of sign-off (record r16, section 8). Run r14
-(b12102a, the clk_core root buffer at its pin, built from the trees on
-over run r13's placement) is in `runs/r14_closure.rst`.
+database, each in a clean clone whose build folder began empty. Run r19
+built commit b3e49a0, release 1.2 (record `runs/r19_release.rst`). Run r21
+built the RTL and flow of commit 0e01d88 and ran `make signoff` at commit
+cc8c489, release 1.3, which adds only testbench cases and documents
+(record `runs/r21_release.rst`). The figures of runs r10 to r18 are in
+their records.
 
-| Target | Limit | r13, 9974488 (release 1.1) | r18, 1315bfe | r19, b3e49a0 (release 1.2) |
-| --- | --- | --- | --- | --- |
-| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | 2,997 | 2,997 |
-| Bench runs | all pass | 16 of 16 items | 16 of 16 items | 16 of 16 items |
-| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | 97.96% lines, 96.71% branches | 97.96% lines, 96.71% branches |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 88,373 placed (6,642 hold buffers, 23 ECO delay cells) | 89,743 placed (7,829 hold buffers, 25 ECO delay cells) | 89,720 placed (7,801 hold buffers, 28 ECO delay cells) |
-| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | 40,956 um2 | 40,956 um2 |
-| Setup, func, SS / TT / FF | no negative slack | +22.4 / +308.4 / +365.5 ps | +16.6 / +270.3 / +345.9 ps | +20.2 / +276.6 / +349.5 ps |
-| Setup, shift, SS / TT / FF | no negative slack | +929.8 / +953.3 / +964.5 ps | +932.2 / +954.3 / +965.5 ps | +932.0 / +954.3 / +965.6 ps |
-| Hold, func, SS / TT / FF | no negative slack | +22.8 / +15.4 / +4.8 ps | +6.6 / +12.0 / +3.8 ps | +10.9 / +9.5 / +4.1 ps |
-| Hold, shift, SS / TT / FF | no negative slack | +13.1 / +9.3 / +5.5 ps | +18.2 / +14.7 / +3.8 ps | +14.9 / +11.6 / +4.1 ps |
-| Clock slew at the registers (TT) | 60 ps | 53.793 ps worst, 0 of 10,391 pins over | 29.716 ps worst, 0 of 10,391 pins over | 30.164 ps worst, 0 of 10,391 pins over |
-| RTL comparison (signoff rtl) | every register proved | 7 of 7 items pass; 10,590 of 10,595 registers' next states proved, the other 5 rest on 64 random runs of 20,000 cycles | pass | pass |
-| Data slew | 320 ps | 305.8 ps worst at SS, 0 pins over | 284.4 ps worst at SS, 0 pins over | 290.3 ps worst at SS, 0 pins over |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 34.8 ps at SS on clk_core (passes at 50 ps) | 36.8 ps worst (passes at 50 ps) | 34.5 ps worst (passes at 50 ps) |
-| Port buffer wire, pin to buffer (own check) | 5 um | not checked | 1.67 um worst (south edge), 0 over | 1.67 um worst (south edge), 0 over |
-| Routing markers, shorts, opens | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| DRC (flow deck, windows) | no marker outside the stock rules | 0 | 0 | 0 |
-| LVS (metal trace) | clean | clean | clean | clean |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.9 / 401.5 / 405.8 ps (clk_core open); FF 278.8 / 277.6 / 254.9 ps | SS 388.5 / 407.1 / 392.9 ps (clk_core open); FF 281.2 / 289.5 / 246.6 ps | SS 386.6 / 407.1 / 396.2 ps (clk_core open); FF 278.9 / 290.0 / 249.5 ps |
-| Skew per clock (own check) | 80 ps | func SS 65.5 / 55.2 / 30.2 ps; shift 68.0 ps at SS and 61.3 ps at FF over the merged trees | func SS 66.6 / 62.6 / 16.6 ps; shift 66.6 ps at SS and 66.5 ps at FF | func SS 64.5 / 62.1 / 19.0 ps; shift 65.6 ps at SS and 65.0 ps at FF |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 44.2 ps, FF 38.5 ps worst; 0 pairs over in both modes | **SS 54.1 ps worst, 2 pairs over (the clk_core reset synchronizer to the lane 3 work banks)**; FF 43.9 ps, 0 over | SS 46.3 ps, FF 33.9 ps worst; 0 pairs over |
-| SLVT share (own check) | 28% of cells | 6.98% of logic cells | 7.13% of logic cells | 7.13% of logic cells |
-| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | the same | the same |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.5 mW: logic 9.0 mW, SRAM estimates 34.5 mW; 100% of 309,677 pins active | 43.7 mW: logic 9.2 mW, SRAM estimates 34.5 mW | 43.7 mW: logic 9.2 mW, SRAM estimates 34.5 mW |
-| Static IR drop (own stand-in) | 3% per rail | VDD 4.75 mV (0.68%), VSS 4.43 mV (0.63%) at TT, fed at the M9 pins | VDD 6.92 mV (0.99%), VSS 5.72 mV (0.82%) | VDD 6.77 mV (0.97%), VSS 5.74 mV (0.82%) |
-
-Runs r11 (e31dc67, from an empty build folder; 3 crossing pairs over at
-FF, -51.0 ps) and r12 (6cb12b2, on run r11's placement) are recorded in
-`runs/r11_closure.rst` and `runs/r12_closure.rst`. Release 1.0 (run r10,
-a61ca4e) had the clock slew miss on 10 pins (66.44 ps) and 10 crossing
-pairs over at SS (+54.2 ps); its figures are in `runs/r10_release.rst`
-and `doc/release-1.0.rst`.
+| Target | Limit | r19, b3e49a0 (release 1.2) | r21, cc8c489 (release 1.3) |
+| --- | --- | --- | --- |
+| Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | 2,997 |
+| Bench runs | all pass | 16 of 16 items | 16 of 16 items |
+| Line and branch coverage | 90% | 97.96% lines, 96.71% branches | 98.17% lines, 97.12% branches |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 (one more of each proved equivalent) |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 89,720 placed (7,801 hold buffers, 28 ECO delay cells) | 89,973 placed (7,732 hold buffers, 17 ECO delay cells) |
+| Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | 40,956 um2 |
+| Setup, func, SS / TT / FF | no negative slack | +20.2 / +276.6 / +349.5 ps | +14.4 / +291.4 / +376.0 ps |
+| Setup, shift, SS / TT / FF | no negative slack | +932.0 / +954.3 / +965.6 ps | +928.3 / +951.7 / +963.3 ps |
+| Hold, func, SS / TT / FF | no negative slack | +10.9 / +9.5 / +4.1 ps | +17.7 / +13.8 / +4.6 ps |
+| Hold, shift, SS / TT / FF | no negative slack | +14.9 / +11.6 / +4.1 ps | +22.6 / +13.8 / +4.6 ps |
+| Clock slew at the registers (TT) | 60 ps | 30.164 ps worst, 0 of 10,391 pins over | 35.263 ps worst, 0 of 10,513 pins over |
+| RTL comparison (signoff rtl) | every register proved | pass | pass |
+| Data slew | 320 ps | 290.3 ps worst at SS, 0 pins over | 293.4 ps worst at SS, 0 pins over |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 34.5 ps worst (passes at 50 ps) | 35.6 ps worst (passes at 50 ps) |
+| Port buffer wire, pin to buffer (own check) | 5 um | 1.67 um worst (south edge), 0 over | 1.67 um worst (south edge), 0 over |
+| Routing markers, shorts, opens | none | 0, 0, 0 | 0, 0, 0 |
+| DRC (flow deck, windows) | no marker outside the stock rules | 0 | 0 |
+| LVS (metal trace) | clean | clean | clean |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 386.6 / 407.1 / 396.2 ps (clk_core open); FF 278.9 / 290.0 / 249.5 ps | SS 396.6 / 398.6 / 374.7 ps (clk_core open); FF 259.5 / 278.5 / 236.1 ps |
+| Skew per clock (own check) | 80 ps | func SS 64.5 / 62.1 / 19.0 ps; shift 65.6 ps at SS and 65.0 ps at FF | **func SS 93.4 (clk_core open)** / 64.1 / 20.5 ps; FF 58.2 / 59.3 / 21.3 ps; shift 93.4 ps at SS over the merged trees |
+| Crossing arrivals (own check) | 50 ps at SS and FF | SS 46.3 ps, FF 33.9 ps worst; 0 pairs over | SS 49.4 ps, FF 47.3 ps worst; 0 pairs over |
+| SLVT share (own check) | 28% of cells | 7.13% of logic cells | 8.68% of logic cells |
+| Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | the same | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.7 mW: logic 9.2 mW, SRAM estimates 34.5 mW | 43.7 mW: SRAM estimates 34.5 mW |
+| Static IR drop (own stand-in) | 3% per rail | VDD 6.77 mV (0.97%), VSS 5.74 mV (0.82%) | VDD 5.78 mV (0.83%), VSS 5.94 mV (0.85%) |
 
 ## Test command
 
@@ -183,18 +102,10 @@ summary's failing demonstration (`make release-summary-fails`), the clock
 window script's failing demonstration (`make clock-window-fails`), and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an
-empty HOME passed in 37 minutes (2,197 s) at commit b4e2c65 on this
-15-core machine beside the sign-off run and own checks of run r20 (12
-threads), in 34 minutes (2,056 s) at commit edc826d on this
-15-core machine, beside a three-minute timing session of two threads, in 36 minutes at commit 73e5ad2 at the lowest
-priority beside run r15 (no figure on an idle machine at that commit), in
-13 minutes (784 s) at commit 4e6aba6 and in 14
-minutes (838 s) at commit a3a4dce, each on this otherwise idle 15-core
-machine, and in 24 minutes (1,432 s) at commit
-74e5669 on this
-15-core machine, beside a scratch routing trial of 8 threads (and in 22
-minutes at 9f652fb, and 24 at a61ca4e at the lowest priority beside run
-r10).
+empty HOME passed in 26 minutes (1,540 s) at commit cc8c489 on this
+15-core machine, at low priority beside the ECO of run r21 (10 threads);
+the commits after it change only documents and generated files of the
+release. Runs at earlier commits took 13 to 37 minutes.
 
 ## Sign-off
 
@@ -218,37 +129,21 @@ ir-drop`). Each own check has a `-fails` target that shows it rejecting a
 broken input. The hold ECO (`mk/eco.mk`) times the routed database on
 sign-off's extraction in both modes at SS and FF, places delay cells on
 what misses hold, puts a strong buffer beside the driver of each net with
-a pin within 10 ps of the 320 ps data slew limit (since commit 63537c3),
+a pin within 10 ps of the 320 ps data slew limit, reroutes whole every
+net whose wire is split on a global routing grid line (`flow/eco_seams.tcl`),
 routes again, and copies the database when nothing misses.
 
-Run r13 (12 threads, from an empty build folder) took 4,252 s from start
-to the final database: synthesis 188 s, global placement 547 s, detailed
-routing 1,628 s (33.2 GB) and the ECO's one round 1,018 s (34.3 GB),
-because the router sweeps the whole die even for a few nets. `make
-signoff` then took 2,155 s (36 minutes), its sign-off run and own checks
-included; the release run took 19 minutes at `-j 6` beside the hand-off.
-Run r14, from the trees on, took 3,576 s from detailed routing to the
-final database (the ECO round twice, 1,797 s) and `make signoff` 1,936 s.
-Run r15 (12 threads, from an empty build folder, on a machine shared with
-trials and CI) took 8,905 s to the final database: synthesis 419 s, global
-placement 1,171 s, detailed routing 3,455 s (33.5 GB) and the ECO's one
-round 2,305 s (35.0 GB). Run r16 took 11,210 s: detailed routing 3,441 s
-(33.7 GB) on an otherwise idle machine, so the doubling of detailed
-routing against run r13 came with run r15's changes and not with the
-shared machine (cause not analysed), and the ECO round 4,083 s in two
-tries, the first stopped by DRT-1231 on two untouched pins (record r16,
-section 3). Run r18 took 5,823 s on an idle machine: synthesis 220 s,
-global placement 558 s, detailed routing 1,855 s (33.9 GB, five passes
-against eight in run r16; why was not analysed) and the ECO round 2,290 s
-in two tries, the first again stopped by DRT-1231 on an untouched pin;
-`make signoff` then took 2,623 s (record r18, section 3). Run r19, the
-release run of 1.2, took 5,663 s to the final database (detailed routing
-1,806 s, 34.0 GB; the ECO round 2,108 s in two tries, stopped once by
-DRT-1231 on the same untouched pin) and 2,186 s for `make signoff`
-(record r19, section 3). The ECO's route cannot be bounded to the changed region
-(record r15, section 8). Run one `make` at a time in a
-build folder: the content stamps are rewritten by every make, and two side
-by side raced on them in run r10 (run record r10, section 1).
+Run r21 (10 threads, from an empty build folder, on a machine shared with
+simulation work and a run of the test command) took about 9,500 s to the
+final database: synthesis 239 s, global placement 880 s, detailed routing
+3,279 s (32.5 GB) and two ECO rounds of 1,794 and 1,872 s (34.3 GB), each
+routed in one try. Run r19 took 5,663 s on an idle machine at 12 threads
+(detailed routing 1,806 s, the ECO 2,108 s in two tries). `make signoff`
+took 3,200 s in run r21 (2,186 s in run r19). The ECO's route sweeps
+the whole die even for a few nets, and the router has no option that
+bounds it to a region (record r15, section 8). Run one `make` at a time in
+a build folder: the content stamps are rewritten by every make, and two
+side by side raced on them in run r10 (run record r10, section 1).
 
 The deliverables of the requirements are written from the final database:
 `make crossing-doc CROSSING_RUN=NAME` (every crossing path with its slack
@@ -262,7 +157,7 @@ DEF and a manifest, with `handoff-check-lef` and `handoff-check-liberty`).
 
 ## Making a release
 
-    make release RUN=r20
+    make release RUN=r21
 
 A release is made on a build that `make final` and `make signoff` have
 finished, and the target builds nothing. It stops with a message when the
@@ -339,6 +234,26 @@ byte for byte equal to the committed ones of run r19, and the crossing
 report and phase result differed only in the run name and commit, so
 nothing from this run was committed.
 
+## Release 1.3
+
+Tag v1.3 is commit cc8c489. Run r21 built its RTL and flow (identical at
+commit 0e01d88) from a clean clone with an empty build folder and ran
+`make signoff` and `make release RUN=r21` at cc8c489 (record
+`runs/r21_release.rst`). Its verdicts are:
+
+| Command | Verdict | Time |
+|---|---|---|
+| `make final THREADS=10 ECO_THREADS=10` | final database, GDS | about 9,500 s on a shared machine |
+| `make signoff THREADS=12 ECO_THREADS=12` (signoff run inside it; own checks) | SIGNOFF OPEN: 25 pass; gatesim, power and ir open on their `tool:` rows. Own checks 9 of 10 pass; clock-check fails (clk_core insertion and skew) | 3,200 s |
+| `signoff run signoff/pae.toml --release -j 6` | SIGNOFF FAIL: 26 pass; gatesim, power and ir fail (the release bars allow no open row) | 1,982 s, beside the hand-off |
+| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass; Liberty check pass on 2,454 arcs at SS, TT and FF | 420 s, 1 s and 774 s |
+
+The release holds the RTL, bench, constraints, flow and sign-off
+configuration of cc8c489 and, committed after it from run r21, the
+crossing report, the phase simulation result, the hand-off's small views,
+the layout picture, `runs/signoff.csv` and the run record. What it
+contains and what it does not is in `doc/release-1.3.rst`.
+
 ## Release 1.2
 
 Tag v1.2 is commit b3e49a0, the commit of run r19 (record
@@ -397,13 +312,13 @@ contains and what it does not is in `doc/release-1.0.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7916898 (section 12 of the specification).
-Coverage runs in CI. Two changes followed, each with its reason in its
-commit message: the clock generation (commit 741591b, from the r06 clock
-report), where the divider registers hold their clocks inverted and the mux
-wrapper holds the bypass leg; and a reset of the configuration response
-opcode (commit 6e4f46e, from the unproved register of signoff's rtl check
-in runs r07 and r08).
+The RTL was frozen at commit 7916898 (design specification, section 12).
+Two changes followed for release 1.0 and 1.1 (the clock generation,
+741591b, and the response opcode reset, 6e4f46e), and release 1.3 changes
+the RTL for the six interface faults and the divider module listed under
+Status. Each change has its reason in its commit message, and each of
+release 1.3's has a bench case that fails without it. Coverage and
+mutants run in CI.
 
 ## Tools
 
@@ -426,160 +341,129 @@ in runs r07 and r08).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages (with `cts_designed.tcl` and `clock_top.tcl`, the trial tree stage of `make clock-trial`, which the flow does not use), the own checks, reports, pictures and the release steps |
 | `signoff/` | locked limits, sign-off configuration, open items |
-| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r19 (generated; release 1.2; releases 1.1 and 1.0 hold those of runs r13 and r10) |
+| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r21 (generated; release 1.3; releases 1.2, 1.1 and 1.0 hold those of runs r19, r13 and r10) |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
 
 ## Closed
 
-- Specification, interface specification, review table (with one review
-  of the redesigned clock generation), integration notes and release notes.
-- Bit-exact reference model with generated cases; all bench runs bit-exact.
-- RTL of every unit at full size, LANES = 4; RTL freeze at 7916898 with
-  two changes (741591b, 6e4f46e).
-- Flow from synthesis to GDS, run end to end from an empty build folder as
-  runs r11 and r13: frozen outline, 2.16 um between stacked SRAMs (held by the
-  floorplan check), port buffers at every port, non-scan dividers behind a
+- Specification, interface specification, review table, integration
+  notes and release notes. The interface specification states the
+  behaviours at resets, windows, the ring and STATUS that release 1.3's
+  work found unstated, and the design specification's cycle budget gives
+  the design's own counts (3,021 clk_half cycles at LANES 4, 4,619 at
+  LANES 3).
+- Bit-exact reference model with generated cases; all bench runs
+  bit-exact, with the window opening at the beat whose time base reaches
+  grant_start (the `opening` case).
+- RTL of every unit at full size, LANES = 4, with the six interface faults
+  of release 1.3 mended, each with a bench case that fails without the
+  mend: grants at a clk_quarter reset (reset_quarter run), a captured
+  burst at a core reset and a core reset at a window opening (reset_core),
+  a waiting window at a clk_half reset (reset_half), the window opening
+  (grants), and two ring masters at a busy node (ring, with waiting
+  requests across clk_quarter and ring resets in reset_quarter and
+  reset_ring).
+- The clock-control unit is in the mutant draw; only the three divider
+  flops (`pae_clock_divider`) are kept, and the sync run checks every
+  choice of core-derived resets under sync pulses, the time base to one
+  clk_quarter cycle either way, test mode and a restart that clears STATUS.
+- Flow from synthesis to GDS, run end to end from an empty build folder
+  (run r21): frozen outline, 2.16 um between stacked SRAMs, port buffers
+  at every port within 1.67 um of wire, non-scan dividers behind a
   generation buffer, 16 stitched chains, a bounded scan enable tree, trees
-  with clusters of 45, leaves split over 25 um, BUFx24 leaf and branch
-  drivers, SRAM clock delay stages, shift hold at SS and FF, global
-  routing with no overflow, detailed routing to zero markers, and the hold
-  ECO on the routed database (one round, 0 markers). Runs r12 and r13 add
-  to the tree stage a balance of the divided roots at SS and FF.
-- In runs r11 to r14: sign-off SIGNOFF OPEN with only the three `tool:`
-  rows open; setup and hold met in both modes at SS, TT and FF; clock
-  slew within 60 ps at TT (52.7, 53.8, 53.8 and 55.5 ps); data slew within 320 ps;
-  routing with no marker, short or open; LVS clean; DRC clean; tree, port
-  buffers, port skew, equivalence, RTL comparison, crossings,
-  constraints, exceptions, placement, grid, macros, size and goals pass;
-  bench, coverage and mutants pass.
-- Own checks inside `make signoff` on the final database of run r13: scan
-  shift through all 16 chains (0 errors), 48 of 48 netlist runs, four-state start-up, phase at 16 release offsets and
-  three single-domain resets on the RTL and the netlist, SLVT share
-  6.98%, skew within 80 ps in both modes, divided-clock insertion within
-  420 ps, crossing arrivals within 50 ps at SS and FF in both modes (44.2
-  ps worst), power and IR drop stand-ins; the same in run r14 (37.5 ps
-  worst crossing arrival).
-- The crossing report, the phase simulation result and the hand-off's
-  small views of run r19, committed as generated files; release 1.2 (run
-  r19), release 1.1 (run r13) and release 1.0 (run r10) are tagged.
-- Release 1.2 (run r19, commit b3e49a0, from an empty build folder):
-  sign-off SIGNOFF OPEN with only the three `tool:` rows, and every own
-  check but the clk_core insertion passes, the crossing arrivals (46.3 ps
-  worst at SS) and the port buffer wire (1.67 um) included.
-- Crossing arrivals of the SRAMs' launch registers: an SRAM that its clock
-  reaches more than 20 ps after the registers of other clocks that launch
-  into it gets delay stages on those registers' clock pins (commit
-  b3e49a0); run r18's two reset synchronizer pairs (+54.1 ps) read +39.1
-  ps worst for the clk_core to clk_half pairs in run r19.
-- The clk_core root buffer stands at the clk_core pin (commit b12102a,
-  run r14): the tree stage's SRAM clock loop had reused the pin's position
-  names, which put it 50 um east of the pin since the first tree stage.
-- Every port buffer but those of the two clock pins stands at its pin
-  (757 buffers, worst wire 1.67 um in run r15, limit 5 um in the
-  specification's section 7.3). The floorplan check and `make
-  check-port-buffers` give the worst wire per edge, and
-  `make check-floorplan-fails` shows the check failing on a moved buffer.
-  The result_data buffers sat about 3.6 kOhm of wire from their pins
-  before.
-- Row C4 of the review table (a loading sync pulse within 16 clk_core
-  cycles of a reset assertion) has a bench case with an assertion on the
-  divided clock cycles, `make sync-load-sim`, and its failing case, `make
-  sync-load-sim-fails`, both in CI. Rows C1 to C3 give their figures of
-  runs r12 to r14.
-- A designed clock distribution was built as a trial tree stage (`make
-  clock-trial`), reviewed once (review table, rows D1 to D5) and tried in
-  six trials at the tree stage; its figures per level are in the
-  specification's sections 4.4 and 4.5 and in record r15, section 6.
-  `make clock-levels` and `make hold-buffers` give the clock arrivals by
-  level and the hold buffers by stage and clock pair.
-- The tree stage splits a loose leaf until every part spans 25 um or
-  less (commit 0b71ae0): run r15's worst leaf (lane 3, split once and
-  still 44.6 um long) stands on five buffers in run r16, and none of its
-  pins is over the clock slew limit.
-- The hold ECO also repairs data slew on sign-off's extraction (commit
-  63537c3); `make eco-check-slew-fails` shows its check rejecting a
-  routed database judged at 200 ps. Run r17 on run r16's routed
-  database: 0 pins over, sign-off's electrical and slack checks pass.
-- Clock slew and data slew (run r18, from an empty build folder): every
-  leaf of more than 30 sinks is split in two (commit 1315bfe), so no leaf
-  holds more than 26 sinks and the worst register clock pin reads 29.7 ps
-  at TT (65.5 ps in run r16); the data slew repair of the hold ECO is
-  built, and the worst data pin reads 284.4 ps at SS. Run r18's sign-off
-  ends SIGNOFF OPEN with only the three `tool:` rows; run r19 repeats it
-  (30.2 ps and 290.3 ps).
-- The release steps after `make signoff` are one target, `make release
-  RUN=NAME` ("Making a release"), tried once on a copy of run r19's build.
-- Clock window reports (run r20): `make clock-sinks` (every core-derived
-  sink with its clock path), `make clock-window` (the lowest clk_core
-  insertion that the `shift` and crossing windows allow, and its failing
-  demonstration `make clock-window-fails` in the test command), `make
-  clock-generation` (each element of the divided clocks' generation) and
-  `make clock-gate-pins` (slew at the clock gates' clock and enable pins).
-- `make scan-shift` reads `build/flow/final.odb` by default. Its old
-  default, `build/flow/3_place.odb`, gave a netlist that stops in
-  Verilator ('Assigning to input/const variable' on scan_en, scan_in and
-  test_mode, run r12): before the final stage the port buffers leave each
-  port's name on the net inside the buffer. `make scan-shift-fails` on run
-  r12's final database still rejects the swapped chain links. (The change
-  came after the release commit of 1.1.)
+  with leaves split until within 25 um and 30 sinks, SRAM clock delay
+  stages, shift hold at SS and FF, global routing with no overflow,
+  detailed routing to zero markers, and the hold and slew ECO on the
+  routed database. The ECO's reroute of nets split on a global routing
+  grid line is built from an empty folder in run r21, where both ECO
+  rounds routed in one try (runs r16, r18 and r19 each stopped once on
+  DRT-1231).
+- Sign-off of run r21: SIGNOFF OPEN with only the three `tool:` rows open;
+  setup and hold met in both modes at SS, TT and FF; clock slew, data
+  slew, routing, DRC, LVS, equivalence, RTL comparison, crossings,
+  constraints, exceptions, placement, grid, macros, size, goals, bench,
+  coverage and mutants pass.
+- Own checks inside `make signoff` on run r21's final database: scan shift
+  through all 16 chains, 48 of 48 netlist runs, four-state start-up,
+  phase at every release offset on the RTL and the netlist, SLVT share
+  8.68%, port buffer wire 1.67 um, crossing arrivals within 50 ps at SS
+  and FF in both modes (49.4 ps worst), divided-clock insertion and skew,
+  power and IR drop stand-ins.
+- The crossing report, the phase simulation result, the hand-off's small
+  views and the layout picture of run r21, committed as generated files;
+  releases 1.3 (run r21), 1.2 (run r19), 1.1 (run r13) and 1.0 (run r10)
+  are tagged.
+- Release steps after `make signoff` as one target, `make release
+  RUN=NAME`; clock reports `make clock-levels`, `make hold-buffers`,
+  `make clock-sinks`, `make clock-window` (with its failing demonstration
+  in the test command), `make clock-generation` and `make clock-gate-pins`.
+- Trial tree stages outside the build and CI: `make clock-trial` (a
+  designed distribution, record r15, section 6) and `make tree-trial`
+  (gate copies, generation row and branch level, record r20). Both run at
+  the current commit on any placement; their figures are those of their
+  records, not of run r21.
 
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off runs of r11 to r14, r18 and r19 end SIGNOFF OPEN; runs r15
-and r16 ended SIGNOFF FAIL, r15 on the clock slew and r16 on the data slew,
-whose rows were added after each run and removed before run r18's
-sign-off, which has neither miss.
+the sign-off run of r21 ends SIGNOFF OPEN.
 
-- Clock insertion (own check): clk_core reaches 386.6 ps at SS in run
-  r19, release 1.2 (limit 350 ps), the best routed figure of three
-  approaches. (1) The tree builder's tree, tuned and patched in ten
-  designs of runs r06 to r19 (best r08, 375.3 ps; 386.6 ps in run
-  r19). (2) A designed distribution (trials t1 to
-  t6, record r15, section 6): 354.4 ps on estimates in trial t5, but it
-  failed the crossing target, the skew or the clock slew (review rows D1
-  to D5); not routed. (3) Clock gate copies at the leaves with the
-  generation cells side by side and a branch level (trials A and B,
-  record r20): 387.4 ps latest on estimates in trial B (the flow's tree:
-  397.6 ps on the same placement), with 136.3 ps of clock slew at the
-  gate copies; not routed. What limits it: in `shift` the three core
-  trees are one clock with 80 ps of skew, and every crossing pair must
-  lie within 50 ps, so clk_core's leaves must lie within 37.4 ps (5 ps of
-  margin) below 350 ps and behind the latest divided leaf (387.6 ps in
-  run r19), while clk_half spreads over 62.1 ps in run r19 (68.7 ps in trial B) and
-  its root buffer sits 113.0 ps after the pin (budget 102); no tree built
-  has a window bound (`make clock-window`) within 350 ps (362.1 ps for
-  run r19, 357.3 ps for trial B's estimate; specification section 4.4).
+- Clock tree (own check): clk_core reaches 396.6 ps at SS in run r21
+  (limit 350 ps) with a skew of 93.4 ps (limit 80 ps), its leaves from
+  303.2 to 396.6 ps. The skew miss is new in run r21, whose placement
+  differs from run r19's with the RTL of release 1.3; its cause was not
+  analysed. The best routed insertion of three approaches is run r19's
+  386.6 ps (skew 64.5 ps): (1) the tree builder's tree, tuned and patched
+  in ten designs of runs r06 to r21; (2) a designed distribution (record
+  r15, section 6), 354.4 ps on estimates but failing the crossing target,
+  the skew or the clock slew, not routed; (3) clock gate copies at the
+  leaves with the generation cells side by side and a branch level
+  (record r20), 387.4 ps on estimates with 136.3 ps of clock slew at the
+  gate copies, not routed. What limits it is in the pending row and the
+  specification's section 4.4: in `shift` the three core trees are one
+  clock with 80 ps of skew and every crossing pair must lie within 50 ps,
+  and no tree built has a window bound (`make clock-window`) within
+  350 ps.
+- The crossing target holds with 0.6 ps to spare at SS in run r21
+  (`u_detector.burst_req` to a lane 1 work bank, +49.4 ps).
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, retried on the r13 to r19
+  shared edge. Every gatesim run fails, tried again on the r13 to r21
   netlists, and power and IR cannot run the workload. `make netlist-sim`
   stands in for gatesim (48 of 48), `make power-estimate` and `make
   ir-drop` for the other two.
-- Worst setup at SS fell from +23.6 ps (r14) to +11.8 ps (r15) and
-  +10.5 ps (r16), and was +16.6 ps in r18 and +20.2 ps in r19; not
-  analysed further.
-- The crossing target holds with 3.7 ps to spare at SS in run r19 (the
-  clk_quarter reset synchronizer to `u_result_port.arm_ack_seen`, -46.3
-  ps; -43.2 ps in r18).
-- Five mutants survive (3 of 30 and 2 of 20, above both bars). A new
-  reset_core test catches a wrong abort tag that the old bench passed,
-  but none of the five changes an output for any legal input
-  (analysis in the commit of 8551db4).
+- Worst setup at SS is +14.4 ps in run r21 (+20.2 ps in run r19), in the
+  detector's threshold unit; not analysed further.
+- Six mutants survive (3 of 30 and 3 of 20; one more of each was proved
+  equivalent), all above the bars: the peak search's energy bit 32 stuck
+  at 0 (no case reaches an energy of 2^32), a lane saturation constant
+  bit (no sum falls between 31,743 and 32,767), lane 2's clock gate SE
+  inverted (the gate opens more often and no output changes), the result
+  port's abort tag reloaded in every cycle (differs only if a window is
+  armed between an abort and its take, which no legal input was found to
+  reach, not proved), the correlator's status written outside its final
+  cycle and lane 2 enabled in every step (no output changes in the runs).
+  None was answered with a new test.
+- Weak points of the new bench cases, found while writing them: a STATUS
+  clear that meets a sync phase error in the same clk_core cycle is not
+  tested, since the clear's cycle cannot be set from the ports; the ring
+  reset cases accept no response in 16 of their 64 pulses a run, where
+  the ports cannot tell a request in the crossing from one waiting for
+  the crossing's return; the reset_core busy rounds place the reset at
+  four moments between capture and the previous result, not at all; the
+  quarter and opening rounds count on the synchronizers taking exactly
+  the third edge; test mode runs at the clk_core period of 1 ns in the
+  bench.
+- `grant_ready` falls one clk_quarter edge after clk_half enters reset, so
+  one grant can be accepted at that edge; it is kept and served after the
+  release (interface specification 2.3). A third ring master on one node
+  can lose a request without a response, beyond the two that the
+  interface specification allows.
 - The ECO's detailed routing sweeps the whole die even for a few nets
-  (2,305 s and 35.0 GB for 27 delay cells in run r15; two tries of 1,927
-  and 2,156 s in run r16, of 1,119 and 1,171 s in run r18, of 1,077 and
-  1,031 s in run r19); the router has no option that bounds it to a
-  region (record r15, section 8). In runs r16, r18 and r19 the first try
-  stopped with DRT-1231 on the same untouched pin (the SE pin of
-  `u_correlator.g_lane[2].u_lane.lo_1[16]`); its net met the pin in two
-  M2 pieces split on a line of the global routing grid. The ECO now
-  reroutes such split nets whole (`flow/eco_seams.tcl`), and on run r19's
-  routed database (run r20) its route ran once with no stop, in 2,215 s
-  on a shared machine against 2,108 s for run r19's two tries, so a
-  saving in build time is not yet shown; no build from an empty folder
-  has the fix yet. The retry on DRT-1231 stays.
+  (1,794 and 1,872 s for two rounds in run r21); the router has no option
+  that bounds it to a region (record r15, section 8). The retry on
+  DRT-1231 stays in the ECO.
 - The gate copy trials' enable nets were buffered but not timed as trees,
   and no simulation, LVS or `signoff rtl` ran on a netlist with gate
   copies (record r20, section 9).

@@ -161,12 +161,15 @@ The error therefore grows with the pin wire. At SS on r06 it is 0.3 ps for
 derate that the chip puts on every arc, and it rejects long unbuffered
 pin wires.
 
-## 6. Results on run r19
+## 6. Results
 
-The committed LEF, Liberty, SDC and manifest are those of run r19, the
-release run of 1.2 (tag v1.2, commit b3e49a0, built from an empty build
+The committed LEF, Liberty, SDC and manifest are those of run r21, the
+release run of 1.3 (tag v1.3, commit cc8c489, built from an empty build
 folder), written by `make handoff` from its final database and sign-off's
-extraction. Release 1.1 (tag v1.1, commit 9974488) carried the views of
+extraction; `make handoff` took 420 s, the LEF check passed and the
+Liberty check passed on 2,454 arcs at SS, TT and FF. The figures below in
+this section are those of run r19, release 1.2 (tag v1.2, commit
+b3e49a0), whose views release 1.2 carries. Release 1.1 (tag v1.1, commit 9974488) carried the views of
 run r13 and release 1.0 (tag v1.0, commit a61ca4e) those of run r10.
 Against run r13 the port buffers stand at their pins (within 1.67 um of
 wire), the south test pins sit about 5 um east, and the clock tree
