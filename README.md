@@ -469,3 +469,8 @@ the sign-off run of r21 ends SIGNOFF OPEN.
   copies (record r20, section 9).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
+- The review table has no rows yet for the two changes of release 1.3
+  that touch the architecture (the ring node's waiting registers with the
+  two-master limit, and the window arming ahead of grant_start with the
+  acknowledge at the opening); their review was started after run r21 and
+  its result is not recorded.
