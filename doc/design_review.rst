@@ -471,3 +471,69 @@ Liberty, so sign-off's ``equiv`` and ``rtl`` checks should prove them as
 before, but no trial netlist was put through them. The paths into the
 dividers keep 252 to 332 ps of setup in trial t5, not the 500 ps that
 section 4.2 of the specification states for the built trees.
+
+6. Review of the ring node's waiting registers and the window arming
+=====================================================================
+
+The two architecture changes of release 1.3 were reviewed after run r21
+from the requirements, the plan, the specifications and the RTL of commit
+cc8c489, with scratch simulations of the ring node and crossing and of
+the grant port and detector. The review found the four faults below. None
+is mended in release 1.3, whose layout was already built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Read A is in the crossing and read B waits at the node. rst_quarter_n
+       falls 0 to 22 ns after A's response leaves. clk_quarter enters reset
+       before the ring side sees it, the node launches B into the crossing
+       in that gap, and the reset drops it: B is never executed or
+       answered, against section 8 (waiting requests are executed after
+       the reset).
+     - Medium
+     - Keep a launched request in its waiting register until its
+       acknowledge arrives, and launch it again if the clk_quarter reset
+       dropped it.
+     - Not closed. The reset_quarter cases do not place the fall in that
+       gap.
+   * - W2
+     - A request waits at the node behind another master's held-page
+       template write for a whole burst and then for the crossing, about
+       0.1 us beyond the 6.4 us that section 8 gives. A master whose
+       time-out lies just above 6.4 us repeats it while it still waits,
+       holds two requests at the node, and a third waiting request
+       overwrites another master's.
+     - Low
+     - State a time-out with that margin (or of at least 7 us plus the
+       ring's round trip, as the integration notes give) in section 8.
+     - Not closed (arithmetic only).
+   * - W3
+     - rst_core_n takes hold in the clk_core cycle before a window's
+       opening edge. The detector, still ARMED, acknowledges at the
+       opening edge, so the result port closes the window as aborted
+       instead of arming it after the release (section 8, rst_core_n
+       row). One cycle earlier the window is armed after the release.
+     - Medium
+     - Leave core_reset out of the acknowledge: no acknowledge while the
+       core domain is in reset.
+     - Not closed. The reset_core opening rounds start the reset at the
+       opening edge or later.
+   * - W4
+     - Two grants with the same grant_start. The grant port sees the
+       first window's acknowledge one clk_quarter cycle after its opening
+       and then waits for it to fall, so the second window takes its
+       settings in the third clk_quarter cycle after that opening, not the
+       second that section 5.3 states. A DET_THR write executed in the
+       second cycle is taken by that window.
+     - Medium
+     - Change section 5.3 (and the two section 9 rows that cite it) to the
+       third cycle, or take the acknowledge one cycle earlier.
+     - Not closed.
+

@@ -469,8 +469,12 @@ the sign-off run of r21 ends SIGNOFF OPEN.
   copies (record r20, section 9).
 - Two makes side by side in one build folder race on the content stamps
   (run r10); the Makefile does not guard against it.
-- The review table has no rows yet for the two changes of release 1.3
-  that touch the architecture (the ring node's waiting registers with the
-  two-master limit, and the window arming ahead of grant_start with the
-  acknowledge at the opening); their review was started after run r21 and
-  its result is not recorded.
+- The review of release 1.3's two architecture changes (review table,
+  section 6, after run r21) found four faults that release 1.3 carries:
+  a ring request waiting at the node is lost when rst_quarter_n falls in
+  a 0 to 22 ns gap after the previous response (W1); the time-out rule
+  of section 8 leaves about 0.1 us too little (W2); a core reset that takes
+  hold one cycle before a window's opening aborts the window instead of
+  arming it after the release (W3); and behind a window with the same
+  start the settings are taken one clk_quarter cycle later than section
+  5.3 states (W4). None is mended or covered by a bench case yet.
