@@ -94,8 +94,9 @@ module pae_detector (
   // or later, so the window opens at the first clk_quarter edge after the
   // request is taken. That is the edge at which the time base reaches
   // grant_start whenever the detector takes the request in the clk_quarter
-  // cycle before the window.
-  assign window_opens = (state == ARMED) & (phase == 2'd3) & ~abandon;
+  // cycle before the window. A core reset at that edge holds the window
+  // shut, so the request is taken again after the release.
+  assign window_opens = (state == ARMED) & (phase == 2'd3) & ~abandon & ~core_reset;
 
   // ---------------------------------------------------------------------------
   // Arm handshake and window settings

@@ -93,14 +93,17 @@ module pae_ring_node (
   // Four-phase handshake, clk_ring side
   // ---------------------------------------------------------------------------
 
+  // A clk_quarter reset leaves the request up. The node sees the reset only
+  // two clk_ring edges after clk_quarter does, and may launch a waiting
+  // request in between, so the crossing takes the request after its release
+  // instead of losing it.
+
   always_ff @(posedge clk_ring) begin
     if (ring_reset) begin
       cross_req        <= 1'b0;
       response_pending <= 1'b0;
     end else begin
-      if (quarter_reset_ring) begin
-        cross_req <= 1'b0;
-      end else if (accept || launch) begin
+      if (accept || launch) begin
         cross_req <= 1'b1;
       end else if (cross_req && ack_seen) begin
         cross_req        <= 1'b0;
