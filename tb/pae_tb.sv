@@ -1270,6 +1270,7 @@ module pae_tb;
 
     run_core_handover();
     run_opening_rounds();
+    run_preopen_rounds();
 
     // The clk_quarter reset below would close a lost grant as aborted, so
     // the waiting window's result must be in by then.
@@ -1418,6 +1419,54 @@ module pae_tb;
     end
   endtask
 
+  // Core resets that take hold just before a window opens. The pin falls
+  // lead cycles before the opening edge and the reset takes hold three edges
+  // after the fall, so with a lead of 3 the opening edge sees the reset and
+  // with 4 or 5 the cycle before it does. Each window opens while the core
+  // domain is in reset, so it must be armed after the release and find the
+  // copy of burst 3 that follows.
+  localparam int     PREOPEN_ROUNDS  = 6;
+  localparam longint PREOPEN_SPACING = 12000;
+  localparam longint PREOPEN_LEAD    = 1600;
+
+  int preopen_first = -1;
+  int preopen_lead  [PREOPEN_ROUNDS] = '{3, 3, 3, 3, 4, 5};
+  int preopen_after [PREOPEN_ROUNDS] = '{50, 40, 60, 120, 50, 50};
+
+  function automatic void add_preopen_rounds();
+    longint base;
+    base          = ((last_stream_offset() + RESULT_WAIT + 1000) / 4) * 4;
+    preopen_first = list_count;
+    for (int r = 0; r < PREOPEN_ROUNDS; r++) begin
+      add_burst_copy(base + r * PREOPEN_SPACING + PREOPEN_LEAD, EXPECT_EXACT, PREOPEN_LEAD);
+    end
+  endfunction
+
+  task automatic run_preopen_rounds();
+    int     grant;
+    longint open;
+    longint fall;
+
+    for (int r = 0; r < PREOPEN_ROUNDS; r++) begin
+      grant = preopen_first + r;
+      open  = window_open(grant);
+      fall  = open - preopen_lead[r];
+      at_offset(fall - 8, 4, "core reset before a window opening");
+      if (!outstanding(grant)) begin
+        fail($sformatf("round %0d: grant %0d not accepted before the core reset", r, grant));
+      end
+      core_reset_after(fall, preopen_lead[r] + preopen_after[r], "core reset before a window opening");
+
+      while (list_result_cycle[grant] < 0 && now_offset() < open + PREOPEN_SPACING - 200) begin
+        @(negedge clk_core);
+      end
+      if (list_result_cycle[grant] < 0 || list_result_status[grant] != FOUND) begin
+        fail($sformatf("round %0d: grant %0d has status %0d, expected found (rst_core_n fell %0d cycles before its opening)",
+                       r, grant, list_result_status[grant], preopen_lead[r]));
+      end
+    end
+  endtask
+
   // Offset of the end mark beat of a found burst, from its expected timing.
   // Window beat 0 lies 13 beats before the end mark, and the lag moves the
   // timing by less than one beat in the workload.
@@ -1462,7 +1511,7 @@ module pae_tb;
 
   // Copy of burst 3 from copy_start, with a window from 128 cycles before it
   // to 128 cycles after its last beat
-  function automatic void add_burst_copy(longint copy_start, int kind);
+  function automatic void add_burst_copy(longint copy_start, int kind, longint lead = 128);
     int           source;
     int           first;
     int           last;
@@ -1494,7 +1543,7 @@ module pae_tb;
     expected[31:12] = expected[31:12] + 20'(16 * (beat_count - first));
     beat_count      = beat_count + copied;
 
-    open  = copy_start - 128;
+    open  = copy_start - lead;
     close = beat_time[beat_count - 1] + 128;
     list_add(list_onu[source], open / 4, int'((close - open + 3) / 4), expected, -1, kind, 1'b0);
   endfunction
@@ -2938,6 +2987,7 @@ module pae_tb;
         add_waiting_windows();
         add_handover_windows();
         add_opening_rounds();
+        add_preopen_rounds();
         add_quiet_windows();
         skip_allowed = 1'b1;
         if (!beat_at(list_confirm[2] + 308)) add_extra_beat(list_confirm[2] + 308);
