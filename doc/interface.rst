@@ -265,7 +265,8 @@ used. A window takes the thresholds, verify count, post beats and end
 timeout, and reads its ONU's context word, in one clk_quarter cycle. That is
 the cycle in which the time base reads grant_start - 3, or, where it is
 later, the second clk_quarter cycle after the edge at which the grant is
-accepted or after the edge at which the previous grant's window opens. A
+accepted, or the third after the edge at which the previous grant's window
+opens. A
 register write executed in that cycle or later, and a context write in that
 cycle, apply to later windows only. The peak threshold and the active page
 are taken by the correlator when it accepts a burst.

@@ -828,23 +828,11 @@ Flip-flops and chain length     10,000 and 650      scan insertion
 12. RTL freeze
 ==============
 
-The RTL is frozen at commit 7916898. The first full run to GDS (run r06)
-called for one RTL change, in the clock generation (section 4.2): the
-divider registers hold their clocks inverted so that no inverter lies in the
-clock path, and the bypass mux wrapper holds the bypass leg and a select
-buffer. The r06 clock report is its reason. A second change resets the
-configuration response opcode, whose bit 3 synthesis had tied to 1 so
-that signoff's rtl check could not prove the ring output register behind
-it (runs r07 and r08); that check is its reason. Release 1.3 changes the
-RTL for six faults that simulations at the interface showed: grants lost as
-rst_quarter_n takes hold, a result port hang after rst_core_n while a
-captured burst waits, a lost burst after rst_half_n aborts a waiting
-window, a window opened 17 beats late, ring requests dropped at a busy
-node, and an arm acknowledge that a core reset cleared before the grant
-port saw it. The divider flops also moved into a module of their own
-(``pae_clock_divider``) so that mutants are drawn in the rest of the
-clock-control unit. Each change has a bench case that fails without it.
-From the freeze on, continuous integration holds the benches to 90%
-of the RTL's lines and branches (signoff's coverage check, with no
-exclusion), and every later RTL change needs a reason from a report, a
-review or a failing test, given in its commit message.
+The RTL is frozen at commit 7916898. The divider flops sit in a module of
+their own (``pae_clock_divider``), which the mutant check leaves alone, so
+that mutants are drawn in the rest of the clock-control unit. From the
+freeze on, continuous integration holds the benches to 90% of the RTL's
+lines and branches (signoff's coverage check, with no exclusion). Every
+later RTL change needs a reason from a report, a review or a failing test,
+given in its commit message, and a bench case that fails without it. The
+release notes list these changes.
