@@ -527,11 +527,14 @@ module pae_tb;
 
   // The node may drop a request taken while it sees either reset, which lasts
   // up to three clk_ring cycles after the pin rises. last_low_edge is the last
-  // rising clk_ring edge at which either pin was low.
+  // rising clk_ring edge at which either pin was low. A clk_quarter reset
+  // drops nothing that the node has taken, but it clears a staged first flit,
+  // so drop_resets counts both pins and ring_resets rst_ring_n alone.
   longint ring_cycle      = 0;
   longint last_low_edge   = 0;
   longint last_drop_edge  = 0;
   int     drop_resets     = 0;
+  int     ring_resets     = 0;
 
   always @(posedge clk_ring) begin
     ring_cycle = ring_cycle + 1;
@@ -541,6 +544,29 @@ module pae_tb;
   always @(negedge rst_ring_n or negedge rst_quarter_n) begin
     drop_resets    = drop_resets + 1;
     last_drop_edge = ring_cycle;
+  end
+
+  always @(negedge rst_ring_n) begin
+    ring_resets = ring_resets + 1;
+  end
+
+  // Shortest rst_quarter_n pulse, four clk_ring cycles. It is checked in the
+  // reset_quarter run only, because the sync run's restart after test mode
+  // holds the pin low for 36 ns.
+  localparam real QUARTER_PULSE_NS = 40.0;
+
+  bit      quarter_pulse_check = 1'b0;
+  realtime quarter_fall_time   = 0.0;
+
+  always @(negedge rst_quarter_n) begin
+    quarter_fall_time = $realtime;
+  end
+
+  always @(posedge rst_quarter_n) begin
+    if (quarter_pulse_check) begin
+      assert ($realtime - quarter_fall_time >= QUARTER_PULSE_NS)
+        else $error("rst_quarter_n low for %0.3f ns", $realtime - quarter_fall_time);
+    end
   end
 
   always @(posedge rst_ring_n or posedge rst_quarter_n) begin
@@ -883,10 +909,10 @@ module pae_tb;
     end
   end
 
-  // A request may have been dropped if a reset pin fell after it was sent, or
+  // A request may have been dropped if rst_ring_n fell after it was sent, or
   // if the node took it while either pin was low or in the next three cycles.
-  function automatic bit droppable(longint sent, int drops);
-    return drops != drop_resets || sent - last_low_edge <= DROP_WINDOW;
+  function automatic bit droppable(bit taken_low, int drops);
+    return drops != ring_resets || taken_low;
   endfunction
 
   // One attempt. A request that a reset may have dropped is given up 100 ring
@@ -897,6 +923,7 @@ module pae_tb;
                               output bit dropped);
     longint sent;
     int     drops;
+    bit     taken_low;
 
     wait (!ring_busy);
     ring_busy = 1'b1;
@@ -907,15 +934,16 @@ module pae_tb;
     response_tag  = request[55:48];
     response_seen = 1'b0;
     response_wait = 1'b1;
-    drops         = drop_resets;
+    drops         = ring_resets;
     if (!at_edge) @(negedge clk_ring);
     ring_put(request);
-    sent = ring_cycle;
+    sent      = ring_cycle;
+    taken_low = sent - last_low_edge <= DROP_WINDOW;
 
     forever begin
       if (response_seen) break;
       if (ring_cycle - sent > RING_TIMEOUT) break;
-      if (droppable(sent, drops) && ring_cycle - sent > DROP_SETTLE &&
+      if (droppable(taken_low, drops) && ring_cycle - sent > DROP_SETTLE &&
           ring_cycle - last_drop_edge > DROP_SETTLE) break;
       @(negedge clk_ring);
     end
@@ -923,7 +951,7 @@ module pae_tb;
     response_wait = 1'b0;
     answered      = response_seen;
     response      = response_flit;
-    dropped       = !answered && droppable(sent, drops);
+    dropped       = !answered && droppable(taken_low, drops);
     ring_busy     = 1'b0;
 
     if (!answered && !dropped) begin
@@ -1863,6 +1891,7 @@ module pae_tb;
     int          onu;
     int          burst;
 
+    quarter_pulse_check = 1'b1;
     burst = 2;
     onu   = unused_onu(1);
     if (onu < 0) fatal("no unused ONU for the context test");
@@ -1875,7 +1904,7 @@ module pae_tb;
     reg_read(context_low(onu) + 16'd1, old_high);
     reg_write(context_low(onu), new_low);
 
-    // Reset with a read in flight
+    // Reset with a read in flight, answered after the release
     at_offset(list_confirm[burst] + 100, 2000, "clk_quarter reset");
     quarter_assert_at  = cycle + 20;
     quarter_release_at = cycle + 20 + 2500;
@@ -1916,6 +1945,7 @@ module pae_tb;
 
     run_quarter_rounds();
     run_quarter_waiting();
+    run_quarter_crossing();
   endtask
 
   // Ring reset during a held-page write
@@ -2313,12 +2343,14 @@ module pae_tb;
         if (!matched) fail($sformatf("%s: response %h matches no request", what, response));
       end
 
-      // Requests the reset may drop. The node sees the fall by the third
-      // rising edge, and a waiting request enters the crossing at that edge
-      // at the latest, only if the response before it has left by the
+      // Requests in the crossing at the reset. The node sees the fall by the
+      // third rising edge, and a waiting request enters the crossing at that
+      // edge at the latest, only if the response before it has left by the
       // second. So only the oldest request unanswered at the second edge can
-      // be in the crossing at a clk_quarter reset, and it may be answered or
-      // not. A ring reset drops every request unanswered at the third edge.
+      // be in the crossing at a clk_quarter reset. It stays there and is
+      // answered after the release, and a write in it may also have taken
+      // effect before the reset undid it. A ring reset drops every request
+      // unanswered at the third edge.
       if (fall >= 0 && ring_cycle == fall + (ring_pin ? 3 : 2)) begin
         outstanding = 0;
         oldest      = -1;
@@ -2342,7 +2374,8 @@ module pae_tb;
 
       // Lost requests
       for (int i = 0; i < attempts; i++) begin
-        if (state[i] == SENT && ring_cycle - ((rise > sent_at[i]) ? rise : sent_at[i]) > MEET_WAIT) begin
+        if ((state[i] == SENT || state[i] == IN_CROSS) &&
+            ring_cycle - ((rise > sent_at[i]) ? rise : sent_at[i]) > MEET_WAIT) begin
           fail($sformatf("%s: no response to ring request %h of master %0d, sent %0d cycles after the first",
                          what, flit[i], owner[i], sent_at[i] - begin_cycle));
           master_waiting.delete(flit[i][55:48]);
@@ -2350,10 +2383,8 @@ module pae_tb;
           done[owner[i]]   = done[owner[i]] + 1;
           active[owner[i]] = -1;
         end
-        if ((state[i] == IN_CROSS || state[i] == DROPPED) && rise >= 0 &&
-            ring_cycle - rise > DROP_SETTLE) begin
+        if (state[i] == DROPPED && rise >= 0 && ring_cycle - rise > DROP_SETTLE) begin
           master_waiting.delete(flit[i][55:48]);
-          if (state[i] == IN_CROSS) active[owner[i]] = -1;
           state[i] = GIVEN_UP;
         end
       end
@@ -2428,6 +2459,187 @@ module pae_tb;
       end
     end
     if (cases < 32) fail($sformatf("only %0d of 64 clk_quarter resets met a request waiting at the node", cases));
+  endtask
+
+  // A clk_quarter reset as a response leaves the node. Master 0 reads ID and
+  // master 1 reads DET_THR one to three clk_ring cycles later, so master 1
+  // waits at the node while master 0 is in the crossing. rst_quarter_n falls
+  // 0 to 1.5 ns after the clk_ring edge at which master 0's response leaves,
+  // when clk_quarter enters reset within 8 ns but the node sees the reset only
+  // after two more clk_ring edges and may launch the waiting read meanwhile.
+  // DET_THR is first written away from its reset value, so the read must
+  // return the reset value, having run after the reset. Rounds alternate the
+  // clk_ring cycle parity, which sets the clk_quarter phase, and the waiting
+  // read then enters the crossing before the reset in about half of them.
+  localparam int     CROSSING_ROUNDS = 42;
+  localparam real    FALL_STEP_NS    = 0.25;
+  localparam longint CROSSING_WAIT   = 1000;
+
+  // Edges of clk_ring from the rise to the response. The node launches the
+  // waiting read at the third edge at the latest, the crossing raises the
+  // acknowledge within five clk_quarter edges (request synchronizer, start,
+  // register read, acknowledge), so the fifth edge samples it, and the eighth
+  // sends the response. A read launched before the reset is answered sooner.
+  localparam longint CROSSING_BOUND  = 8;
+
+  bit          crossing_armed     = 1'b0;
+  logic [7:0]  crossing_tag       = 8'h00;
+  real         crossing_delay     = 0.0;
+  real         crossing_low_ns    = 0.0;
+  realtime     crossing_edge_time = 0.0;
+  realtime     crossing_fall_time = 0.0;
+  longint      crossing_rise      = -1;
+  realtime     ring_edge_time     = 0.0;
+
+  always @(posedge clk_ring) begin
+    ring_edge_time = $realtime;
+  end
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (crossing_armed && ring_out_valid === 1'b1 && ring_out_data[63] &&
+        ring_out_data[55:48] == crossing_tag) begin
+      crossing_armed     = 1'b0;
+      crossing_edge_time = ring_edge_time;
+      if (crossing_delay > 0.0) #(crossing_delay);
+      rst_quarter_n      = 1'b0;
+      crossing_fall_time = $realtime;
+      #(crossing_low_ns);
+      rst_quarter_n      = 1'b1;
+      crossing_rise      = ring_cycle;
+    end
+  end
+
+  task automatic crossing_round(input int r, output bit lost, output longint latency);
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] response;
+    longint      sent;
+    longint      low_cycles;
+    int          apart;
+    bit          first_seen;
+    bit          second_seen;
+    string       what;
+
+    apart      = 1 + r % 3;
+    low_cycles = 40 + 20 * (r % 5);
+    what       = $sformatf("round %0d: read %0d cycles apart, fall %0.2f ns after the edge, %0d cycles low",
+                           r, apart, FALL_STEP_NS * (r % 7), low_cycles);
+    lost       = 1'b0;
+    latency    = -1;
+
+    wait_drop_window();
+    reg_write(REG_DET_THR, 32'h20 + 32'(r));
+
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    @(negedge clk_ring);
+    while (ring_cycle % 2 != r % 2) @(negedge clk_ring);
+
+    first  = make_flit(OP_READ, REG_ID, 32'd0);
+    second = make_flit(OP_READ, REG_DET_THR, 32'd0);
+    first[55:48]  = next_tag;
+    second[55:48] = (next_tag == 8'hDF) ? 8'h00 : next_tag + 8'h01;
+    next_tag      = (second[55:48] == 8'hDF) ? 8'h00 : second[55:48] + 8'h01;
+    master_waiting[first[55:48]]  = 1'b1;
+    master_waiting[second[55:48]] = 1'b1;
+
+    crossing_tag    = first[55:48];
+    crossing_delay  = FALL_STEP_NS * (r % 7);
+    crossing_low_ns = real'(low_cycles) * period_ns;
+    crossing_rise   = -1;
+    crossing_armed  = 1'b1;
+
+    // Both reads
+    ring_put(first);
+    sent = ring_cycle;
+    repeat (apart - 1) @(negedge clk_ring);
+    ring_put(second);
+
+    first_seen  = 1'b0;
+    second_seen = 1'b0;
+    forever begin
+      #1;
+      while (master_responses.size() > 0) begin
+        response = master_responses.pop_front();
+        if (response[55:48] == first[55:48]) begin
+          first_seen = 1'b1;
+          check_response(first, response, OP_READ_DATA);
+          if (response[31:0] != ID_VALUE) fail($sformatf("%s: ID reads %h", what, response[31:0]));
+        end else if (response[55:48] == second[55:48]) begin
+          second_seen = 1'b1;
+          check_response(second, response, OP_READ_DATA);
+          if (crossing_rise < 0) begin
+            fail($sformatf("%s: DET_THR answered during the reset", what));
+          end else begin
+            latency = ring_cycle - crossing_rise;
+          end
+          if (response[31:0] != DET_THR_RESET) begin
+            fail($sformatf("%s: DET_THR reads %h, expected the reset value %h", what, response[31:0],
+                           DET_THR_RESET));
+          end
+        end else begin
+          fail($sformatf("%s: response %h matches no request", what, response));
+        end
+      end
+
+      if (second_seen) break;
+      if (!first_seen && ring_cycle - sent > MEET_WAIT) begin
+        fail($sformatf("%s: no response to the ID read", what));
+        crossing_armed = 1'b0;
+        break;
+      end
+      if (crossing_rise >= 0 && ring_cycle - crossing_rise > CROSSING_WAIT) break;
+      @(negedge clk_ring);
+    end
+    crossing_armed = 1'b0;
+    master_waiting.delete(first[55:48]);
+    master_waiting.delete(second[55:48]);
+    ring_busy = 1'b0;
+
+    if (crossing_rise >= 0) begin
+      if (crossing_fall_time - crossing_edge_time > 1.5 || crossing_fall_time < crossing_edge_time) begin
+        fail($sformatf("%s: rst_quarter_n fell %0.3f ns after the edge", what,
+                       crossing_fall_time - crossing_edge_time));
+      end
+      if (!second_seen) begin
+        lost = 1'b1;
+        $display("note: %s: no response to the DET_THR read within %0d clk_ring cycles of the release", what,
+                 CROSSING_WAIT);
+      end else if (latency > CROSSING_BOUND) begin
+        fail($sformatf("%s: DET_THR answered at clk_ring edge %0d after the release, bound %0d", what, latency,
+                       CROSSING_BOUND));
+      end
+    end
+  endtask
+
+  task automatic run_quarter_crossing();
+    bit     lost;
+    longint latency;
+    longint worst;
+    int     losses;
+    logic [31:0] data;
+
+    worst       = 0;
+    losses      = 0;
+    watchdog_ns = $realtime + 200000.0 + 10.0 * real'(CROSSING_ROUNDS * CROSSING_WAIT);
+    for (int r = 0; r < CROSSING_ROUNDS; r++) begin
+      crossing_round(r, lost, latency);
+      losses = losses + lost;
+      if (latency > worst) worst = latency;
+    end
+    if (losses > 0) begin
+      fail($sformatf("%0d of %0d clk_quarter resets lost the read waiting behind a response", losses,
+                     CROSSING_ROUNDS));
+    end
+    $display("note: waiting read answered at most %0d clk_ring edges after the release", worst);
+
+    // Configured registers back
+    wait_drop_window();
+    for (int i = 0; i < config_count; i++) begin
+      if (config_memory[i][47:32] < CONTEXT_BASE) begin
+        ring_transact({config_memory[i][63:60], 4'd0, config_memory[i][55:0]}, OP_WRITE_ACK, data);
+      end
+    end
   endtask
 
   task automatic run_ring_waiting();
