@@ -478,8 +478,9 @@ section 4.2 of the specification states for the built trees.
 The two architecture changes of release 1.3 were reviewed after run r21
 from the requirements, the plan, the specifications and the RTL of commit
 cc8c489, with scratch simulations of the ring node and crossing and of
-the grant port and detector. The review found the four faults below. None
-is mended in release 1.3, whose layout was already built.
+the grant port and detector. The review found the four faults below.
+W1 and W3 are mended in the RTL of release 1.4, W4 by a change of section
+5.3, and W2 stands.
 
 .. list-table::
    :header-rows: 1
@@ -498,11 +499,11 @@ is mended in release 1.3, whose layout was already built.
        answered, against section 8 (waiting requests are executed after
        the reset).
      - Medium
-     - Keep a launched request in its waiting register until its
-       acknowledge arrives, and launch it again if the clk_quarter reset
-       dropped it.
-     - Not closed. The reset_quarter cases do not place the fall in that
-       gap.
+     - The node keeps its request up across a clk_quarter reset, and the
+       crossing takes it after the release (section 8 states it).
+     - Closed. reset_quarter run: 42 rounds with the fall 0 to 1.5 ns after
+       the clk_ring edge at which A's response leaves; on the old node
+       21 of them lose B (every round of one clk_ring parity).
    * - W2
      - A request waits at the node behind another master's held-page
        template write for a whole burst and then for the crossing, about
@@ -521,10 +522,11 @@ is mended in release 1.3, whose layout was already built.
        instead of arming it after the release (section 8, rst_core_n
        row). One cycle earlier the window is armed after the release.
      - Medium
-     - Leave core_reset out of the acknowledge: no acknowledge while the
-       core domain is in reset.
-     - Not closed. The reset_core opening rounds start the reset at the
-       opening edge or later.
+     - No window opens, and no acknowledge is given, while the core domain
+       is in reset.
+     - Closed. reset_core run: six rounds with rst_core_n falling 3 to 5
+       cycles before the opening; the four with a lead of 3 fail on the old
+       detector.
    * - W4
      - Two grants with the same grant_start. The grant port sees the
        first window's acknowledge one clk_quarter cycle after its opening
@@ -533,7 +535,8 @@ is mended in release 1.3, whose layout was already built.
        second that section 5.3 states. A DET_THR write executed in the
        second cycle is taken by that window.
      - Medium
-     - Change section 5.3 (and the two section 9 rows that cite it) to the
-       third cycle, or take the acknowledge one cycle earlier.
-     - Not closed.
+     - Section 5.3 states the third cycle. The section 9 rows that cite it
+       need no change.
+     - Closed in the specification. No bench case times the settings
+       cycle.
 

@@ -382,10 +382,11 @@ supplier.
 
 At most two ring masters may address one node, and each keeps at most one
 request outstanding for it and repeats it after a time-out. Flits can be
-lost without a response in three cases: the node drops every flit while
-rst_ring_n is asserted, a request in the crossing is dropped when
-clk_quarter is reset, whether or not it has taken effect, and a request that
-reaches the node while it sees clk_quarter in reset is dropped. Every request is idempotent, so a repeated one does no harm.
+lost without a response in two cases: the node drops every flit while
+rst_ring_n is asserted, and a request that reaches the node while it sees
+clk_quarter in reset is dropped. A request in the crossing at a clk_quarter
+reset is executed after the release, and may have taken effect before it as
+well. Every request is idempotent, so a repeated one does no harm.
 
 The time-out must be longer than the slowest response. That is a template
 write to a page that a burst holds, which waits until that burst's result is

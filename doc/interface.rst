@@ -424,11 +424,11 @@ rst_half_n     Correlator, peak search and result port return to idle. Every
 rst_quarter_n  Grant port, configuration registers and the staging registers
                return to idle and reset values. Every outstanding grant is
                closed as aborted, in grant order, from the result port's
-               record. The detector and correlator drop their bursts. A ring
-               request in the crossing is dropped without a response, whether
-               or not it has taken effect, and requests waiting at the node
-               are executed after the reset. The context and template SRAMs
-               keep their contents.
+               record. The detector and correlator drop their bursts. The
+               ring request in the crossing and the requests waiting at the
+               node are executed after the reset. The one in the crossing may
+               have taken effect before the reset as well. The context and
+               template SRAMs keep their contents.
 rst_ring_n     The ring node drops every flit, passing ones too, and sends
                none. A request in the crossing or waiting at the node is
                dropped without a response, whether or not it has taken
