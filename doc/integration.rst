@@ -20,17 +20,10 @@ M8 and M9 carry power only. Ports, registers and behaviour are given in the
 interface specification, and sizes, clocking and floorplan in the design
 specification.
 
-The block is not signed off: release 1.3 is tagged with the open items of
-section 11. Its views in ``handoff`` come from run r21, the release run of
-1.3 (RTL and flow of commit 0e01d88, built from an empty build folder,
-sign-off at commit cc8c489). The figures below name their run. Those of
-run r19, the release run of 1.2, describe the same flow on the RTL of
-release 1.2; run r21's own figures are in its run record, and the clock
-figures of section 3.2 differ most (clk_core 396.6 ps latest at SS with
-93.4 ps of skew in run r21, against 386.6 and 64.5 ps in run r19). Against
-release 1.2, release 1.3 changes the RTL at the grant, result and ring
-ports (interface specification, sections 2.3, 5.1 and 8) and the window
-opening (section 7.2).
+The block is not signed off: release 1.4 is tagged with the open items of
+section 11. Its views in ``handoff`` and the figures below come from run
+r22, the release run of 1.4 (RTL and flow of commit 4363158, built from an
+empty build folder, sign-off at commit 2df9ade).
 
 2. Pins
 =======
@@ -40,13 +33,14 @@ opening (section 7.2).
 
 The 759 signal pins lie on the four die edges, on M4 at the east and west
 and on M5 at the north and south. They are listed below with their
-positions in run r19 (the same as in runs r15 to r18), measured from the die origin at the lower left. Each
+positions in run r22 (the same as in runs r15 to r21; its LEF equals run
+r21's byte for byte), measured from the die origin at the lower left. Each
 pin but clk_core and clk_ring has a port buffer in the row beside it,
 within 5 um of wire (design specification, section 7.3), and no pin faces
 a macro that stands on a core edge.
 
 =====  =====  ===========================================  =====  =====================
-Side   Layer  Pins                                         Count  Position (r19, um)
+Side   Layer  Pins                                         Count  Position (r22, um)
 =====  =====  ===========================================  =====  =====================
 West   M4     rx_data[383:0], rx_valid                     385    y 16.0 to 126.6
 North  M5     grant_valid, grant_onu, grant_start,         58     x 57.8 to 74.2
@@ -120,31 +114,32 @@ clocked by clk_core.
 
 The chip balances its own registers on these ports against the block's
 clock latency. The figures below were measured by the clock check on the
-final database of run r19 with sign-off's extracted parasitics, as late
+final database of run r22 with sign-off's extracted parasitics, as late
 arrivals with the 5% derate, from the clock pin to the register and SRAM
 clock pins (ps).
 
 ===========  ============  ============  ============  ============
 Clock        SS mean       SS latest     FF mean       FF latest
 ===========  ============  ============  ============  ============
-clk_core     361.3         386.6         243.5         278.9
-clk_half     374.9         407.1         251.5         290.0
-clk_quarter  386.3         396.2         239.5         249.5
-clk_ring     69.5          74.3          45.4          50.2
+clk_core     349.7         388.4         233.6         286.6
+clk_half     368.6         404.2         244.6         276.4
+clk_quarter  367.4         379.8         225.9         237.1
+clk_ring     85.2          89.3          55.1          58.8
 ===========  ============  ============  ============  ============
 
 In ``shift`` the three core-derived trees form one clock whose leaves
-spread from 322.0 to 387.6 ps at SS and from 215.1 to 280.1 ps at FF (run r19). The
-divided clocks meet the specification's 420 ps at SS, and clk_core misses
-its 350 ps by 36.6 ps. The Liberty models in ``handoff`` carry the
+spread from 315.8 to 388.4 ps at SS and from 206.3 to 286.6 ps at FF (run
+r22), 72.6 and 80.4 ps against the skew limit of 80 ps. The divided clocks
+meet the specification's 420 ps at SS, and clk_core misses its 350 ps by
+38.4 ps. The Liberty models in ``handoff`` carry the
 latency that the chip must use.
 
 3.3 Clock distribution as built
 -------------------------------
 
-The clock distribution of run r19 is built by the flow's tree stage
+The clock distribution of run r22 is built by the flow's tree stage
 (``flow/cts.tcl``) in the order below; the arrivals per level are those of
-``make clock-levels`` on run r19's final database and sign-off's
+``make clock-levels`` on run r22's final database and sign-off's
 extraction (SS, late, with the derate, ps).
 
 * Generation. clk_core enters on M5 at the north edge and drives, at the
@@ -152,27 +147,28 @@ extraction (SS, late, with the derate, ps).
   (BUFx12f) that clocks the three divider flops and the bypass legs. Each
   divided clock leaves its bypass mux (AO22x2) into a root buffer beside
   it (BUFx24 for clk_half, BUFx16f for clk_quarter).
-  The clock edge reaches the input of the clk_half root buffer at 113.0
-  ps and that of the clk_quarter root buffer at 112.7 ps (the clk_core
-  root buffer's at 10.7 ps).
+  The clock edge reaches the input of the clk_half root buffer at 112.7
+  ps and that of the clk_quarter root buffer at 114.5 ps (the clk_core
+  root buffer's at 10.9 ps).
 * Trees. The tree builder builds one tree per clock root and per clock
   gate, with leaves of at most 45 registers within 30 um. The tree stage
   then splits every leaf whose sinks span more than 25 um until each part
   spans 25 um or less, and every leaf of more than 30 sinks in two, so no
-  leaf drives more than 26 registers in run r19; leaf buffers are BUFx12,
+  leaf drives more than 26 registers in run r22; leaf buffers are BUFx12,
   and branch drivers whose slew is high are upsized to BUFx24. The four
   lane clock gates of the correlator and the detector's gate stand inside
-  their trees as taps (the clk_half taps, the four lane gates, at 252.0 ps mean; the
-  detector's gate on clk_core at 188.5 ps).
+  their trees as taps (the clk_half taps, the four lane gates, at 244.9 ps
+  mean; the detector's gate on clk_core at 162.7 ps).
 * SRAMs. Each SRAM clock pin has a BUFx16f of its own beside it, fed from
-  the net above its nearest register leaf. Three capture banks take one
-  delay stage each, so that they arrive with the clk_half registers that
-  their read data reaches; two clk_core registers that launch into the
+  the net above its nearest register leaf. Capture banks 3 to 5 take one,
+  two and one delay stages, so that they arrive with the clk_half
+  registers that their read data reaches; two clk_core registers that
+  launch into the
   correlator's SRAMs (the clk_core reset synchronizer and the detector's
   burst request) take one delay stage each on their own clock pins.
 * Balance. The branches of each clock are brought within 15 ps of its
-  latest branch, the clk_core root is padded by three delay stages and
-  the clk_quarter root by five delay stages and one more root buffer, so
+  latest branch, the clk_core root is padded by two delay stages and
+  the clk_quarter root by five, so
   that the three core-derived means meet within 15 ps at SS and FF
   (placement estimates).
 
@@ -182,16 +178,16 @@ mean / latest, ps):
 =============================  ===============  ===============  ===============
 Level                          clk_core         clk_half         clk_quarter
 =============================  ===============  ===============  ===============
-Root buffer                    10.7             113.0            112.7
-Clock gate taps                188.5 (1 gate)   252.0 / 262.4    none
-Delay stages                   220.8 / 354.2    none             195.6 / 258.1
-SRAM clock buffers             334.2 / 339.9    337.3 / 350.7    352.4
-Registers                      361.3 / 386.6    374.9 / 407.1    386.3 / 396.2
-SRAM clock pins                370.0 / 383.1    374.7 / 390.9    386.9
+Root buffer                    10.9             112.7            114.5
+Clock gate taps                162.7 (1 gate)   244.9 / 253.9    none
+Delay stages                   243.6 / 348.0    none             188.6 / 240.3
+SRAM clock buffers             332.4 / 343.9    330.9 / 344.1    335.6
+Registers                      349.7 / 388.4    368.6 / 404.2    367.4 / 379.8
+SRAM clock pins                368.4 / 380.1    367.9 / 383.0    370.4
 =============================  ===============  ===============  ===============
 
-The delay stages of clk_core are the three at its root, the two on the launch
-registers' clock pins and the three capture banks' SRAM delay stages.
+The delay stages of clk_core are the two at its root, the two on the launch
+registers' clock pins and the four of the capture banks.
 
 The clk_core registers must arrive with the clk_half ones: in ``shift`` the
 three trees form one clock with an 80 ps skew limit, and every crossing
@@ -263,9 +259,8 @@ disagree after a shift.
 The design is full scan, with 16 chains that start at scan_in[i] and end at
 scan_out[i]. ``shift`` holds test_mode and scan_en high and runs clk_core
 and clk_ring at 100 MHz. Chains 0 to 14 shift on clk_core and chain 15 on
-clk_ring. scan_en also opens every clock gate. The chains of run r19 are
-listed below, as its scan shift check read them from the final database
-(the same lengths as in runs r10 to r18).
+clk_ring. scan_en also opens every clock gate. The chains of run r22 are
+listed below, as its scan shift check read them from the final database.
 
 =======  ======================  =====================  ===========
 Chains   Logic (clock in func)   Flip-flops per chain   Flip-flops
@@ -273,7 +268,7 @@ Chains   Logic (clock in func)   Flip-flops per chain   Flip-flops
 0 to 7   clk_core                629 or 630             5,034
 8 to 13  clk_half                703                    4,218
 14       clk_quarter             943                    943
-15       clk_ring                193                    193
+15       clk_ring                315                    315
 =======  ======================  =====================  ===========
 
 A full load takes 943 shift cycles, 9.43 us at 100 MHz. The three divider
@@ -343,16 +338,16 @@ and 2.5 mW for each of the 3 fakeram_256x64, 34.5 mW in all. The design
 specification (section 10) estimates about 42 mW for the whole block, about
 60 mA. Sign-off's power and IR checks cannot run, because they simulate
 the final netlist without delays and the workload then fails at start-up.
-The project's own estimates take their place. On run r19 the workload
-draws 43.7 mW at TT (9.2 mW of logic with its own activity, 34.5 mW of
+The project's own estimates take their place. On run r22 the workload
+draws 43.9 mW at TT (9.4 mW of logic with its own activity, 34.5 mW of
 SRAM estimates), and the static drop from the 8 M9 pins of each rail is
-6.77 mV (0.97%) on VDD and 5.74 mV (0.82%) on VSS.
+5.95 mV (0.85%) on VDD and 6.47 mV (0.92%) on VSS.
 
 8. SRAMs
 ========
 
 The block holds 21 SRAMs of the kit's example macros in three columns.
-They are listed below with the x position of each column in runs r07 to r19
+They are listed below with the x position of each column in runs r07 to r22
 (the floorplan stages have not changed since run r07), where
 each column stands on the south core edge with 2.16 um between stacked
 macros (abutted in run r06).
@@ -431,7 +426,7 @@ Target                                    Writes
 
 The crossing report and the phase simulation result are kept in ``doc``
 beside these notes, each written by its generator and naming its run, both
-from run r21. The hand-off's small views of run r21 (LEF, Liberty, SDC and
+from run r22. The hand-off's small views of run r22 (LEF, Liberty, SDC and
 the manifest) are committed in ``handoff``.
 
 11. Open items
@@ -440,15 +435,19 @@ the manifest) are committed in ``handoff``.
 The items below stand open for integration. Every miss of the sign-off
 checks stands in the project's pending list with its figure.
 
-* The block is not signed off. On run r21 sign-off ends SIGNOFF OPEN:
+* The block is not signed off. On run r22 sign-off ends SIGNOFF OPEN:
   every check passes but gatesim, power and IR drop, which cannot run (see
   section 7.2).
-* The clk_core insertion at SS is 396.6 ps against the specification's
-  350 ps, and its skew 93.4 ps against 80 ps, in run r21 (386.6 and
-  64.5 ps in run r19, sections 3.2 and 3.3). The chip must balance against the
-  clock arcs of the hand-off's Liberty models (run r21), and not against
-  the limit or run r19's figures of section 3.2.
+* The clk_core insertion at SS is 388.4 ps against the specification's
+  350 ps in run r22, and the merged trees of ``shift`` spread over 80.4 ps
+  at FF against 80 ps (sections 3.2 and 3.3). The chip must balance
+  against the clock arcs of the hand-off's Liberty models (run r22), and
+  not against the limit.
+* One crossing pair of run r22 misses the 50 ps target by 0.6 ps at SS in
+  ``func`` (clk_half to clk_core, from the clk_half reset synchronizer's
+  output register to a detector pipeline register); the crossing report
+  beside these notes lists it.
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run
-  r21 (the divider phase simulation result beside these notes).
+  r22 (the divider phase simulation result beside these notes).
