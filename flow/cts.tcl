@@ -1100,6 +1100,74 @@ for {set round 0} {$round < 8} {incr round} {
 close $balance
 puts [exec cat $::env(REPORT_DIR)/4_cts_balance.rpt]
 
+# Leaf balance of clk_core. The branch balance above matches branch means
+# only. The ungated clk_core branch (ingress beat registers, synchronizers,
+# capture SRAMs) is two buffers shallower below its BUFx24 stage than the
+# detector's gated tree, and in run r21 the ingress leaves nearest those
+# buffers sat 321 to 329 ps at SS on placement estimates against a register
+# mean of 371.0 ps. They set the early end of clk_core's 93.4 ps of skew at
+# sign-off (303.2 ps, limit 80 ps of skew). Each leaf driver of clk_core
+# whose registers arrive more than 15 ps before the clock's mean gets the
+# delay stages at its input that bring them nearest that mean. Under trial
+# (CLOCK_LEAF_BALANCE): tried at the tree stage only, on run r22's placement.
+set core_mean [dict get $means clk_core]
+set leaf_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || $inst in $dividers || [regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk_core"} {
+    continue
+  }
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  dict lappend leaf_arrivals [[$driver getInst] getName] [get_property $pin arrival_max_rise]
+}
+set leaf_report [open $::env(REPORT_DIR)/4_cts_leaf_balance.rpt w]
+puts $leaf_report [format "clk_core register mean %.1f ps at SS on placement estimates, %.1f ps a stage" \
+  $core_mean $stage_delay]
+set leaf_delays 0
+dict for {name arrivals} $leaf_arrivals {
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early [expr {$core_mean - $mean}]
+  if {$early <= 15 || ![trial_switch CLOCK_LEAF_BALANCE]} {
+    continue
+  }
+  set stages [expr {int(round($early / $stage_delay))}]
+  if {$stages == 0} {
+    continue
+  }
+  set input [[$block findInst $name] findITerm A]
+  add_delay [$input getNet] [list $input] $stages
+  incr leaf_delays $stages
+  puts $leaf_report [format "%-40s %4d sinks  mean %6.1f  +%d" $name [llength $arrivals] $mean $stages]
+}
+estimate_parasitics -placement
+puts $leaf_report "$leaf_delays delay stages on [dict size $leaf_arrivals] clk_core leaves"
+close $leaf_report
+puts [exec cat $::env(REPORT_DIR)/4_cts_leaf_balance.rpt]
+
+# Latest register of each clock, which bounds its SRAMs' delay stages below
+set register_latest [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock] || $inst in $dividers || [regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![dict exists $register_latest $clocks] || $arrival > [dict get $register_latest $clocks]} {
+    dict set register_latest $clocks $arrival
+  }
+}
+
 # SRAM clocks against their crossing partners. Each SRAM's clock buffer
 # hangs on the net above its nearest register leaf, so the SRAM arrives
 # with the registers of its own clock around it, not with the registers of
@@ -1113,7 +1181,12 @@ puts [exec cat $::env(REPORT_DIR)/4_cts_balance.rpt]
 # read data reaches or to the mean of those that reach its inputs, exceeds
 # 20 ps gets delay stages ahead of its clock buffer, as many as bring that
 # larger difference lowest (one stage, about 29 ps, takes banks 0 to 2 to
-# about +20 ps on the read side and -20 ps on the write side).
+# about +20 ps on the read side and -20 ps on the write side). No stage may
+# take an SRAM past the latest register of its own clock: in run r21 three
+# stages put capture banks 0 to 2 at 411 to 416 ps on placement estimates,
+# 25 ps after the latest clk_core register, and bank 0 was clk_core's latest
+# leaf at sign-off (396.6 ps at SS). The bound is under trial
+# (CLOCK_SRAM_BOUND), with the leaf balance above.
 source [file dirname [info script]]/sram_clocks.tcl
 set sram_report [open $::env(REPORT_DIR)/4_cts_sram_clocks.rpt w]
 puts $sram_report "SRAM clock arrivals at SS on placement estimates (ps), before the SRAM delay stages"
@@ -1121,7 +1194,8 @@ puts $sram_report [sram_clock_header]
 set sram_delays 0
 foreach row [sram_clock_rows] {
   puts $sram_report [sram_clock_line $row]
-  set stages [sram_delay_stages $row $stage_delay 20.0]
+  set bound [expr {[trial_switch CLOCK_SRAM_BOUND] ? [dict get $register_latest [lindex $row 2]] : ""}]
+  set stages [sram_delay_stages $row $stage_delay 20.0 $bound]
   if {$stages > 0} {
     set buffer [$block findInst [lindex $row 0]]
     set input  [$buffer findITerm A]

@@ -133,12 +133,15 @@ proc sram_clock_header {} {
 # minimises the larger of the two differences; a row whose larger
 # difference is within the tolerance, or has neither kind of register, is
 # left alone.
-proc sram_delay_stages {row stage_delay tolerance} {
+proc sram_delay_stages {row stage_delay tolerance {latest ""}} {
   lassign $row buffer sram clock arrival capture_mean capture_latest captures launch_mean launches
   set best_stages 0
   set best_worst ""
   for {set stages 0} {$stages <= 3} {incr stages} {
     set shifted [expr {$arrival + $stages * $stage_delay}]
+    if {$stages > 0 && $latest ne "" && $shifted > $latest} {
+      break
+    }
     set worst 0.0
     if {$captures > 0} {
       set worst [expr {max($worst, abs($capture_mean - $shifted))}]
