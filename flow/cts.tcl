@@ -531,7 +531,11 @@ while {[llength $split_queue] > 0} {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if {[llength $sinks] < 4} {
+  # A leaf of two or three sinks is split too when it spans more than the
+  # bound: on run r22's placement one clk_core leaf of three ingress beat
+  # registers spread over 65 um, and its far register was clk_core's latest
+  # at FF and its second latest at SS on estimates (285.7 and 394.8 ps).
+  if {[llength $sinks] < 2} {
     continue
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -1106,35 +1110,51 @@ puts [exec cat $::env(REPORT_DIR)/4_cts_balance.rpt]
 # detector's gated tree, and in run r21 the ingress leaves nearest those
 # buffers sat 321 to 329 ps at SS on placement estimates against a register
 # mean of 371.0 ps. They set the early end of clk_core's 93.4 ps of skew at
-# sign-off (303.2 ps, limit 80 ps of skew). Each leaf driver of clk_core
-# whose registers arrive more than 15 ps before the clock's mean gets the
-# delay stages at its input that bring them nearest that mean. Under trial
-# (CLOCK_LEAF_BALANCE): tried at the tree stage only, on run r22's placement.
-set core_mean [dict get $means clk_core]
-set leaf_arrivals [dict create]
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst  [$iterm getInst]
-  if {[[$inst getMaster] isBlock] || $inst in $dividers || [regexp {^ICG} [[$inst getMaster] getName]]} {
-    continue
+# sign-off (303.2 ps, limit 80 ps of skew).
+# Each clk_core leaf driver whose registers arrive more than 15 ps before
+# the clock's register mean on average gets the delay stages at its input
+# that bring them nearest it. A trial that also made each late leaf driver
+# (latest register more than 15 ps after the mean) a BUFx24, on run r22's
+# placement, moved the mean from 371.8 to 374.1 ps: 29 leaves took the
+# larger input pin, and their parents slowed more than they gained.
+proc core_leaf_arrivals {} {
+  set leaf_arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || $inst in $::dividers || [regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk_core"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaf_arrivals [[$driver getInst] getName] [get_property $pin arrival_max_rise]
   }
-  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk_core"} {
-    continue
+  return $leaf_arrivals
+}
+proc arrival_mean {leaf_arrivals} {
+  set total 0.0
+  set count 0
+  dict for {name arrivals} $leaf_arrivals {
+    set total [expr {$total + [tcl::mathop::+ {*}$arrivals]}]
+    incr count [llength $arrivals]
   }
-  set driver [net_driver [$iterm getNet]]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  dict lappend leaf_arrivals [[$driver getInst] getName] [get_property $pin arrival_max_rise]
+  return [expr {$total / $count}]
 }
 set leaf_report [open $::env(REPORT_DIR)/4_cts_leaf_balance.rpt w]
+set leaf_arrivals [core_leaf_arrivals]
+set core_mean [arrival_mean $leaf_arrivals]
 puts $leaf_report [format "clk_core register mean %.1f ps at SS on placement estimates, %.1f ps a stage" \
   $core_mean $stage_delay]
 set leaf_delays 0
 dict for {name arrivals} $leaf_arrivals {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set early [expr {$core_mean - $mean}]
-  if {$early <= 15 || ![trial_switch CLOCK_LEAF_BALANCE]} {
+  if {$early <= 15} {
     continue
   }
   set stages [expr {int(round($early / $stage_delay))}]
@@ -1147,7 +1167,11 @@ dict for {name arrivals} $leaf_arrivals {
   puts $leaf_report [format "%-40s %4d sinks  mean %6.1f  +%d" $name [llength $arrivals] $mean $stages]
 }
 estimate_parasitics -placement
+set leaf_arrivals [core_leaf_arrivals]
+set all_arrivals [concat {*}[dict values $leaf_arrivals]]
 puts $leaf_report "$leaf_delays delay stages on [dict size $leaf_arrivals] clk_core leaves"
+puts $leaf_report [format "clk_core registers after the leaf balance: %.1f to %.1f ps, mean %.1f ps" \
+  [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals] [arrival_mean $leaf_arrivals]]
 close $leaf_report
 puts [exec cat $::env(REPORT_DIR)/4_cts_leaf_balance.rpt]
 
@@ -1185,8 +1209,7 @@ foreach pin [all_registers -clock_pins] {
 # take an SRAM past the latest register of its own clock: in run r21 three
 # stages put capture banks 0 to 2 at 411 to 416 ps on placement estimates,
 # 25 ps after the latest clk_core register, and bank 0 was clk_core's latest
-# leaf at sign-off (396.6 ps at SS). The bound is under trial
-# (CLOCK_SRAM_BOUND), with the leaf balance above.
+# leaf at sign-off (396.6 ps at SS).
 source [file dirname [info script]]/sram_clocks.tcl
 set sram_report [open $::env(REPORT_DIR)/4_cts_sram_clocks.rpt w]
 puts $sram_report "SRAM clock arrivals at SS on placement estimates (ps), before the SRAM delay stages"
@@ -1194,7 +1217,7 @@ puts $sram_report [sram_clock_header]
 set sram_delays 0
 foreach row [sram_clock_rows] {
   puts $sram_report [sram_clock_line $row]
-  set bound [expr {[trial_switch CLOCK_SRAM_BOUND] ? [dict get $register_latest [lindex $row 2]] : ""}]
+  set bound [dict get $register_latest [lindex $row 2]]
   set stages [sram_delay_stages $row $stage_delay 20.0 $bound]
   if {$stages > 0} {
     set buffer [$block findInst [lindex $row 0]]
@@ -1293,45 +1316,112 @@ foreach row [sram_clock_rows] {
     }
   }
 }
+# The reset synchronizers' registers reach the registers of every
+# core-derived clock. In run r22 u_reset_sync.half_reset sat on a late
+# clk_half leaf (398.5 ps at SS on estimates, 17 ps after clk_half's mean)
+# and launched 22 of the 29 sync pairs whose arrival difference exceeded
+# 42 ps at SS on sign-off's extraction, among them the one pair over the
+# 50 ps crossing target (to u_detector.stage_valid[8], -50.6 ps). Each of
+# them is weighed like the SRAM launch registers below.
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[string match u_reset_sync.* $name] && ![dict exists $launch_cells $name]} {
+    dict set launch_cells $name {}
+  }
+}
+
+# Largest arrival difference of a register to its partners in other clocks,
+# after moving its own arrival by shift
+proc partner_worst {partners shift} {
+  set worst 0.0
+  dict for {kind difference} $partners {
+    set moved [expr {[string match capture:* $kind] ? $difference - $shift : $difference + $shift}]
+    set worst [expr {max($worst, abs($moved))}]
+  }
+  return $worst
+}
+
+# Each register is given the number of delay stages on its clock pin (none,
+# one or two) that brings the largest arrival difference to its partners
+# lowest, if that gains 5 ps or more on a start above 20 ps. No delay stage
+# may take a register past the latest register of its own clock: on run
+# r22's placement one stage put u_detector.burst_req at 400.4 ps, clk_core's
+# latest leaf, for a gain of 1.1 ps. A register that is early gains nothing
+# from delay stages. Moving its clock pin to the net above its leaf driver
+# was tried for u_reset_sync.half_reset on run r22's placement: the extra
+# pin made that net's 488 registers up to 18.4 ps later, and clk_core to
+# clk_half pairs of the result port reached 60 ps on estimates. Its leaf
+# driver is made a BUFx24 instead, if it is a BUFx12 or BUFx16f, and kept so
+# if that lowers the largest difference by 2 ps or more on estimates.
+set launch_upsized 0
 dict for {name buffers} $launch_cells {
   set buffers [lsort -unique $buffers]
   set cell [get_cells $name]
-  set own_clocks [sram_pin_clocks [clock_pin_of $cell]]
-  set partners    [crossing_partners $cell $own_clocks]
-  set differences [dict values $partners]
-  set kinds       [dict keys $partners]
+  set clock_pin [clock_pin_of $cell]
+  set own_clocks [sram_pin_clocks $clock_pin]
+  set what [expr {[llength $buffers] > 0 ? "launches into the SRAMs of [join $buffers {, }]" : "reset synchronizer"}]
+  if {[llength $own_clocks] != 1} {
+    continue
+  }
+  set partners [crossing_partners $cell $own_clocks]
+  if {[dict size $partners] == 0} {
+    puts $sram_report [format "  %s (%s): no partner in another clock" $name $what]
+    continue
+  }
+  set own    [sram_arrival $clock_pin]
+  set inst   [sta::sta_to_db_inst $cell]
+  set iterm  [$inst findITerm [get_name $clock_pin]]
+  set latest [dict get $register_latest $own_clocks]
+  set start_worst [partner_worst $partners 0.0]
   set best_stages 0
-  set best_worst ""
-  for {set stages 0} {$stages <= 2} {incr stages} {
-    set worst 0.0
-    foreach kind $kinds difference $differences {
-      set shift [expr {$stages * $stage_delay}]
-      set moved [expr {[string match capture:* $kind] ? $difference - $shift : $difference + $shift}]
-      set worst [expr {max($worst, abs($moved))}]
+  set best_worst $start_worst
+  foreach stages {1 2} {
+    set shift [expr {$stages * $stage_delay}]
+    if {$own + $shift > $latest} {
+      continue
     }
-    if {$stages == 0} {
-      set start_worst $worst
-    }
-    if {$best_worst eq "" || $worst < $best_worst - 1e-3} {
+    set worst [partner_worst $partners $shift]
+    if {$worst < $best_worst - 1e-3} {
       set best_worst $worst
       set best_stages $stages
     }
   }
-  if {$start_worst <= 20.0 || $best_stages == 0} {
-    puts $sram_report [format "  %s (launches into the SRAMs of %s): largest difference %.1f ps over %d partners, left alone" \
-      $name [join $buffers ", "] $start_worst [llength $differences]]
+  if {$start_worst <= 20.0} {
+    puts $sram_report [format "  %s (%s): largest difference %.1f ps over %d partners, left alone" \
+      $name $what $start_worst [dict size $partners]]
     continue
   }
-  set inst  [sta::sta_to_db_inst $cell]
-  set iterm [$inst findITerm [get_name [clock_pin_of $cell]]]
-  add_delay [$iterm getNet] [list $iterm] $best_stages
-  incr launch_delays $best_stages
-  puts $sram_report [format "  %s (launches into the SRAMs of %s): +%d delay stages on its clock pin, largest difference %.1f to %.1f ps over %d partners" \
-    $name [join $buffers ", "] $best_stages $start_worst $best_worst [llength $differences]]
+  if {$best_stages > 0 && $best_worst <= $start_worst - 5.0} {
+    add_delay [$iterm getNet] [list $iterm] $best_stages
+    incr launch_delays $best_stages
+    puts $sram_report [format "  %s (%s): +%d delay stages on its clock pin, largest difference %.1f to %.1f ps over %d partners" \
+      $name $what $best_stages $start_worst $best_worst [dict size $partners]]
+    continue
+  }
+  set driver [net_driver [$iterm getNet]]
+  set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+  if {$master ni {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}} {
+    puts $sram_report [format "  %s (%s): largest difference %.1f ps over %d partners, left alone (leaf driver %s)" \
+      $name $what $start_worst [dict size $partners] $master]
+    continue
+  }
+  [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  estimate_parasitics -placement
+  set upsized_worst [partner_worst [crossing_partners $cell $own_clocks] 0.0]
+  if {$upsized_worst <= $start_worst - 2.0} {
+    incr launch_upsized
+    puts $sram_report [format "  %s (%s): leaf driver %s made a BUFx24, largest difference %.1f to %.1f ps over %d partners" \
+      $name $what [[$driver getInst] getName] $start_worst $upsized_worst [dict size $partners]]
+  } else {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    puts $sram_report [format "  %s (%s): largest difference %.1f ps over %d partners (%.1f ps with a BUFx24 leaf driver), left alone" \
+      $name $what $start_worst [dict size $partners] $upsized_worst]
+  }
 }
 estimate_parasitics -placement
 
-puts $sram_report "\nAfter $sram_delays delay stages and $launch_delays on launch registers"
+puts $sram_report "\nAfter $sram_delays delay stages, $launch_delays on launch registers and $launch_upsized leaf drivers upsized"
 puts $sram_report [sram_clock_header]
 foreach row [sram_clock_rows] {
   puts $sram_report [sram_clock_line $row]
