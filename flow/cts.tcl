@@ -1111,12 +1111,21 @@ puts [exec cat $::env(REPORT_DIR)/4_cts_balance.rpt]
 # buffers sat 321 to 329 ps at SS on placement estimates against a register
 # mean of 371.0 ps. They set the early end of clk_core's 93.4 ps of skew at
 # sign-off (303.2 ps, limit 80 ps of skew).
-# Each clk_core leaf driver whose registers arrive more than 15 ps before
+# Each clk_core leaf driver whose registers arrive more than 9 ps before
 # the clock's register mean on average gets the delay stages at its input
-# that bring them nearest it. A trial that also made each late leaf driver
-# (latest register more than 15 ps after the mean) a BUFx24, on run r22's
-# placement, moved the mean from 371.8 to 374.1 ps: 29 leaves took the
-# larger input pin, and their parents slowed more than they gained.
+# that bring them nearest it: full stages (BUFx4 LVT, about 29 ps at SS)
+# and at most one half stage (BUFx4f SLVT, about 18 ps at SS with its wire;
+# 15.2 ps of cell delay at SS and 9.1 ps at FF against 25.9 and 15.0 ps for
+# the full stage, on run r22's placement). With full stages alone and a
+# 15 ps threshold, the leaves 10 to 15 ps early stayed where they were: on
+# run r22's placement the detector's stage_valid registers sat 13 ps under
+# the mean (358.5 ps at SS), and they capture from u_reset_sync.half_reset,
+# a clk_half register at 398.5 ps (the pair read -50.6 ps at SS on run
+# r22's sign-off extraction, crossing target 50 ps). A trial that also made
+# each late leaf driver (latest register more than 15 ps after the mean) a
+# BUFx24, on run r22's placement, moved the mean from 371.8 to 374.1 ps: 29
+# leaves took the larger input pin, and their parents slowed more than they
+# gained.
 proc core_leaf_arrivals {} {
   set leaf_arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -1150,26 +1159,46 @@ set leaf_arrivals [core_leaf_arrivals]
 set core_mean [arrival_mean $leaf_arrivals]
 puts $leaf_report [format "clk_core register mean %.1f ps at SS on placement estimates, %.1f ps a stage" \
   $core_mean $stage_delay]
+set half_stage_delay 18.0
 set leaf_delays 0
+set leaf_half_delays 0
 dict for {name arrivals} $leaf_arrivals {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set early [expr {$core_mean - $mean}]
-  if {$early <= 15} {
+  if {$early <= 9} {
     continue
   }
-  set stages [expr {int(round($early / $stage_delay))}]
-  if {$stages == 0} {
+  set best_full 0
+  set best_half 0
+  set best_error $early
+  for {set full 0} {$full <= 3} {incr full} {
+    foreach half {0 1} {
+      set error [expr {abs($early - $full * $stage_delay - $half * $half_stage_delay)}]
+      if {$error < $best_error - 1e-3} {
+        set best_full $full
+        set best_half $half
+        set best_error $error
+      }
+    }
+  }
+  if {$best_full + $best_half == 0} {
     continue
   }
   set input [[$block findInst $name] findITerm A]
-  add_delay [$input getNet] [list $input] $stages
-  incr leaf_delays $stages
-  puts $leaf_report [format "%-40s %4d sinks  mean %6.1f  +%d" $name [llength $arrivals] $mean $stages]
+  if {$best_full > 0} {
+    add_delay [$input getNet] [list $input] $best_full
+  }
+  if {$best_half > 0} {
+    add_delay [$input getNet] [list $input] 1 BUFx4f_ASAP7_75t_SL
+  }
+  incr leaf_delays $best_full
+  incr leaf_half_delays $best_half
+  puts $leaf_report [format "%-40s %4d sinks  mean %6.1f  +%d full +%d half" $name [llength $arrivals] $mean $best_full $best_half]
 }
 estimate_parasitics -placement
 set leaf_arrivals [core_leaf_arrivals]
 set all_arrivals [concat {*}[dict values $leaf_arrivals]]
-puts $leaf_report "$leaf_delays delay stages on [dict size $leaf_arrivals] clk_core leaves"
+puts $leaf_report "$leaf_delays full and $leaf_half_delays half delay stages on [dict size $leaf_arrivals] clk_core leaves"
 puts $leaf_report [format "clk_core registers after the leaf balance: %.1f to %.1f ps, mean %.1f ps" \
   [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals] [arrival_mean $leaf_arrivals]]
 close $leaf_report
