@@ -20,10 +20,10 @@ M8 and M9 carry power only. Ports, registers and behaviour are given in the
 interface specification, and sizes, clocking and floorplan in the design
 specification.
 
-The block is not signed off: release 1.4 is tagged with the open items of
+The block is not signed off: release 1.5 is tagged with the open items of
 section 11. Its views in ``handoff`` and the figures below come from run
-r22, the release run of 1.4 (RTL and flow of commit 4363158, built from an
-empty build folder, sign-off at commit 2df9ade).
+r23, the release run of 1.5 (commit 76b36f7: clock trees to GDS on the
+placement of run r22, sign-off at the same commit).
 
 2. Pins
 =======
@@ -33,14 +33,14 @@ empty build folder, sign-off at commit 2df9ade).
 
 The 759 signal pins lie on the four die edges, on M4 at the east and west
 and on M5 at the north and south. They are listed below with their
-positions in run r22 (the same as in runs r15 to r21; its LEF equals run
-r21's byte for byte), measured from the die origin at the lower left. Each
+positions in run r23 (the same as in runs r15 to r22; its LEF equals runs
+r21's and r22's byte for byte), measured from the die origin at the lower left. Each
 pin but clk_core and clk_ring has a port buffer in the row beside it,
 within 5 um of wire (design specification, section 7.3), and no pin faces
 a macro that stands on a core edge.
 
 =====  =====  ===========================================  =====  =====================
-Side   Layer  Pins                                         Count  Position (r22, um)
+Side   Layer  Pins                                         Count  Position (r23, um)
 =====  =====  ===========================================  =====  =====================
 West   M4     rx_data[383:0], rx_valid                     385    y 16.0 to 126.6
 North  M5     grant_valid, grant_onu, grant_start,         58     x 57.8 to 74.2
@@ -114,32 +114,32 @@ clocked by clk_core.
 
 The chip balances its own registers on these ports against the block's
 clock latency. The figures below were measured by the clock check on the
-final database of run r22 with sign-off's extracted parasitics, as late
+final database of run r23 with sign-off's extracted parasitics, as late
 arrivals with the 5% derate, from the clock pin to the register and SRAM
 clock pins (ps).
 
 ===========  ============  ============  ============  ============
 Clock        SS mean       SS latest     FF mean       FF latest
 ===========  ============  ============  ============  ============
-clk_core     349.7         388.4         233.6         286.6
-clk_half     368.6         404.2         244.6         276.4
-clk_quarter  367.4         379.8         225.9         237.1
-clk_ring     85.2          89.3          55.1          58.8
+clk_core     351.3         385.5         234.2         283.4
+clk_half     369.1         405.2         245.2         276.9
+clk_quarter  364.6         377.6         224.7         236.5
+clk_ring     85.3          89.1          55.2          58.7
 ===========  ============  ============  ============  ============
 
 In ``shift`` the three core-derived trees form one clock whose leaves
-spread from 315.8 to 388.4 ps at SS and from 206.3 to 286.6 ps at FF (run
-r22), 72.6 and 80.4 ps against the skew limit of 80 ps. The divided clocks
+spread from 324.5 to 387.5 ps at SS and from 206.4 to 283.4 ps at FF (run
+r23), 63.1 and 77.1 ps against the skew limit of 80 ps. The divided clocks
 meet the specification's 420 ps at SS, and clk_core misses its 350 ps by
-38.4 ps. The Liberty models in ``handoff`` carry the
+35.5 ps. The Liberty models in ``handoff`` carry the
 latency that the chip must use.
 
 3.3 Clock distribution as built
 -------------------------------
 
-The clock distribution of run r22 is built by the flow's tree stage
+The clock distribution of run r23 is built by the flow's tree stage
 (``flow/cts.tcl``) in the order below; the arrivals per level are those of
-``make clock-levels`` on run r22's final database and sign-off's
+``make clock-levels`` on run r23's final database and sign-off's
 extraction (SS, late, with the derate, ps).
 
 * Generation. clk_core enters on M5 at the north edge and drives, at the
@@ -147,30 +147,33 @@ extraction (SS, late, with the derate, ps).
   (BUFx12f) that clocks the three divider flops and the bypass legs. Each
   divided clock leaves its bypass mux (AO22x2) into a root buffer beside
   it (BUFx24 for clk_half, BUFx16f for clk_quarter).
-  The clock edge reaches the input of the clk_half root buffer at 112.7
-  ps and that of the clk_quarter root buffer at 114.5 ps (the clk_core
+  The clock edge reaches the input of the clk_half root buffer at 112.4
+  ps and that of the clk_quarter root buffer at 111.1 ps (the clk_core
   root buffer's at 10.9 ps).
 * Trees. The tree builder builds one tree per clock root and per clock
   gate, with leaves of at most 45 registers within 30 um. The tree stage
-  then splits every leaf whose sinks span more than 25 um until each part
-  spans 25 um or less, and every leaf of more than 30 sinks in two, so no
-  leaf drives more than 26 registers in run r22; leaf buffers are BUFx12,
-  and branch drivers whose slew is high are upsized to BUFx24. The four
-  lane clock gates of the correlator and the detector's gate stand inside
-  their trees as taps (the clk_half taps, the four lane gates, at 244.9 ps
-  mean; the detector's gate on clk_core at 162.7 ps).
+  then splits every leaf of two sinks or more whose sinks span more than
+  25 um until each part spans 25 um or less, and every leaf of more than
+  30 sinks in two; leaf buffers are BUFx12, and branch drivers whose slew
+  is high are upsized to BUFx24. The four lane clock gates of the
+  correlator and the detector's gate stand inside their trees as taps
+  (the clk_half taps, the four lane gates, at 244.7 ps mean; the
+  detector's gate on clk_core at 161.9 ps).
 * SRAMs. Each SRAM clock pin has a BUFx16f of its own beside it, fed from
   the net above its nearest register leaf. Capture banks 3 to 5 take one,
   two and one delay stages, so that they arrive with the clk_half
-  registers that their read data reaches; two clk_core registers that
-  launch into the
-  correlator's SRAMs (the clk_core reset synchronizer and the detector's
-  burst request) take one delay stage each on their own clock pins.
+  registers that their read data reaches, and no SRAM is delayed past the
+  latest register of its own clock; the clk_core reset synchronizer's
+  output register, which launches into the correlator's SRAMs, takes one
+  delay stage on its own clock pin.
 * Balance. The branches of each clock are brought within 15 ps of its
   latest branch, the clk_core root is padded by two delay stages and
   the clk_quarter root by five, so
   that the three core-derived means meet within 15 ps at SS and FF
-  (placement estimates).
+  (placement estimates). Each clk_core leaf whose registers arrive more
+  than 9 ps before the clock's mean then takes the full (BUFx4) and half
+  (BUFx4f) delay stages that bring it nearest the mean: 7 full and 34
+  half stages in run r23.
 
 Arrivals at the input pins of each level (SS, late, with the derate,
 mean / latest, ps):
@@ -178,16 +181,17 @@ mean / latest, ps):
 =============================  ===============  ===============  ===============
 Level                          clk_core         clk_half         clk_quarter
 =============================  ===============  ===============  ===============
-Root buffer                    10.9             112.7            114.5
-Clock gate taps                162.7 (1 gate)   244.9 / 253.9    none
-Delay stages                   243.6 / 348.0    none             188.6 / 240.3
-SRAM clock buffers             332.4 / 343.9    330.9 / 344.1    335.6
-Registers                      349.7 / 388.4    368.6 / 404.2    367.4 / 379.8
-SRAM clock pins                368.4 / 380.1    367.9 / 383.0    370.4
+Root buffer                    10.9             112.4            111.1
+Clock gate taps                161.9 (1 gate)   244.7 / 253.7    none
+Delay stages                   288.5 / 345.2    none             185.6 / 237.3
+SRAM clock buffers             330.8 / 339.5    330.8 / 345.1    333.2
+Registers                      351.2 / 385.5    369.1 / 405.2    364.6 / 377.6
+SRAM clock pins                366.6 / 382.6    367.9 / 385.3    368.0
 =============================  ===============  ===============  ===============
 
-The delay stages of clk_core are the two at its root, the two on the launch
-registers' clock pins and the four of the capture banks.
+The 48 delay stages of clk_core are the two at its root, the 41 of the
+leaf balance, the one on the launch register's clock pin and the four of
+the capture banks.
 
 The clk_core registers must arrive with the clk_half ones: in ``shift`` the
 three trees form one clock with an 80 ps skew limit, and every crossing
@@ -259,7 +263,7 @@ disagree after a shift.
 The design is full scan, with 16 chains that start at scan_in[i] and end at
 scan_out[i]. ``shift`` holds test_mode and scan_en high and runs clk_core
 and clk_ring at 100 MHz. Chains 0 to 14 shift on clk_core and chain 15 on
-clk_ring. scan_en also opens every clock gate. The chains of run r22 are
+clk_ring. scan_en also opens every clock gate. The chains of run r23 are
 listed below, as its scan shift check read them from the final database.
 
 =======  ======================  =====================  ===========
@@ -338,16 +342,16 @@ and 2.5 mW for each of the 3 fakeram_256x64, 34.5 mW in all. The design
 specification (section 10) estimates about 42 mW for the whole block, about
 60 mA. Sign-off's power and IR checks cannot run, because they simulate
 the final netlist without delays and the workload then fails at start-up.
-The project's own estimates take their place. On run r22 the workload
-draws 43.9 mW at TT (9.4 mW of logic with its own activity, 34.5 mW of
+The project's own estimates take their place. On run r23 the workload
+draws 44.0 mW at TT (9.5 mW of logic with its own activity, 34.5 mW of
 SRAM estimates), and the static drop from the 8 M9 pins of each rail is
-5.95 mV (0.85%) on VDD and 6.47 mV (0.92%) on VSS.
+6.26 mV (0.89%) on VDD and 6.32 mV (0.90%) on VSS.
 
 8. SRAMs
 ========
 
 The block holds 21 SRAMs of the kit's example macros in three columns.
-They are listed below with the x position of each column in runs r07 to r22
+They are listed below with the x position of each column in runs r07 to r23
 (the floorplan stages have not changed since run r07), where
 each column stands on the south core edge with 2.16 um between stacked
 macros (abutted in run r06).
@@ -426,7 +430,7 @@ Target                                    Writes
 
 The crossing report and the phase simulation result are kept in ``doc``
 beside these notes, each written by its generator and naming its run, both
-from run r22. The hand-off's small views of run r22 (LEF, Liberty, SDC and
+from run r23. The hand-off's small views of run r23 (LEF, Liberty, SDC and
 the manifest) are committed in ``handoff``.
 
 11. Open items
@@ -435,19 +439,20 @@ the manifest) are committed in ``handoff``.
 The items below stand open for integration. Every miss of the sign-off
 checks stands in the project's pending list with its figure.
 
-* The block is not signed off. On run r22 sign-off ends SIGNOFF OPEN:
+* The block is not signed off. On run r23 sign-off ends SIGNOFF OPEN:
   every check passes but gatesim, power and IR drop, which cannot run (see
   section 7.2).
-* The clk_core insertion at SS is 388.4 ps against the specification's
-  350 ps in run r22, and the merged trees of ``shift`` spread over 80.4 ps
-  at FF against 80 ps (sections 3.2 and 3.3). The chip must balance
-  against the clock arcs of the hand-off's Liberty models (run r22), and
-  not against the limit.
-* One crossing pair of run r22 misses the 50 ps target by 0.6 ps at SS in
-  ``func`` (clk_half to clk_core, from the clk_half reset synchronizer's
-  output register to a detector pipeline register); the crossing report
-  beside these notes lists it.
+* The clk_core insertion at SS is 385.5 ps against the specification's
+  350 ps in run r23 (sections 3.2 and 3.3); every skew is met, the merged
+  trees of ``shift`` at 77.1 ps at FF. The chip must balance against the
+  clock arcs of the hand-off's Liberty models (run r23), and not against
+  the limit.
+* 25 crossing pairs of run r23 miss the 50 ps target in ``func``: 3 at SS
+  (up to 52.9 ps, from the clk_half reset synchronizer's output register to
+  detector pipeline registers) and 22 at FF (up to 51.9 ps, between that
+  register or grant port registers and result port registers); the
+  crossing report beside these notes lists them.
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run
-  r22 (the divider phase simulation result beside these notes).
+  r23 (the divider phase simulation result beside these notes).

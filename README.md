@@ -11,7 +11,7 @@ clocks (clk_core, clk_half, clk_quarter, clk_ring).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run r22 (the RTL and flow of commit 4363158, release 1.4):
+The picture is the routed design of run r23 (the RTL and flow of commit 76b36f7, release 1.5):
 signal wires on M2 (light blue) to M7 (violet), the M6 supply straps in
 red, and the three SRAM columns in grey, their macros 2.16 um apart, with
 the ingress strip at the west edge and the logic of the detector and
@@ -19,65 +19,66 @@ correlator between the columns.
 
 ## Status
 
-**Not signed off. Release 1.4 is tagged (v1.4, commit 2df9ade) with open
-items.** Run r22 built the RTL and flow of that release from a clean clone
-with an empty build folder and ran `make signoff`: the sign-off run ends
-**SIGNOFF OPEN**, 25 checks pass, and only gatesim, power and IR drop fail,
-on their `tool:` rows. `signoff run signoff/pae.toml --release` on the same
-build ends **SIGNOFF FAIL** (26 pass; gatesim, power and ir fail), since
-the release bars allow nothing open. Setup and hold are met in both modes
-at SS, TT and FF (worst setup +16.3 ps at SS), as are the clock slew
-(31.1 ps worst at TT), the data slew (293.3 ps at SS), routing, DRC, LVS,
-the RTL comparison and the crossing structure. Of the ten own checks,
-eight pass inside `make signoff`. The clock check fails on clk_core, with
-an insertion delay of 388.4 ps at SS (limit 350 ps) and a skew of 80.4 ps
-over the merged trees of `shift` at FF (limit 80 ps; 72.6 ps at SS). The
-crossing report fails on one pair at SS in `func`, 50.6 ps apart against
-50 ps. The run record is `runs/r22_release.rst`, and release 1.4 is
-described in `doc/release-1.4.rst`. Releases 1.3 (v1.3, cc8c489, run
-r21), 1.2 (v1.2, b3e49a0, run r19), 1.1 (v1.1, 9974488, run r13) and 1.0
-(v1.0, a61ca4e, run r10) are described in their release notes.
+**Not signed off. Release 1.5 is tagged (v1.5, commit 76b36f7) with open
+items.** Run r23 built the clock trees to GDS of that commit on run r22's
+placement (whose inputs are unchanged at 76b36f7) and ran `make signoff`
+there: the sign-off run ends **SIGNOFF OPEN**, 25 checks pass, and only
+gatesim, power and IR drop fail, on their `tool:` rows. `signoff run
+signoff/pae.toml --release` on the same build ends **SIGNOFF FAIL** (26
+pass; gatesim, power and ir fail), since the release bars allow nothing
+open. Setup and hold are met in both modes at SS, TT and FF (worst setup
++15.1 ps at SS), as are the clock slew (29.3 ps worst at TT), the data
+slew (278.1 ps at SS), routing, DRC, LVS, the RTL comparison and the
+crossing structure. Of the ten own checks, eight pass inside `make
+signoff`. The clock check fails only on the clk_core insertion delay,
+385.5 ps at SS (limit 350 ps); every skew is met, the merged trees of
+`shift` included (77.1 ps at FF). The crossing report fails on 3 pairs at
+SS (up to 52.9 ps) and 22 at FF (up to 51.9 ps) in `func`, against 50 ps.
+The run record is `runs/r23_release.rst`, and release 1.5 is described in
+`doc/release-1.5.rst`. Releases 1.4 (v1.4, 2df9ade, run r22), 1.3 (v1.3,
+cc8c489, run r21), 1.2 (v1.2, b3e49a0, run r19), 1.1 (v1.1, 9974488, run
+r13) and 1.0 (v1.0, a61ca4e, run r10) are described in their release
+notes.
 
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
 columns come from `make signoff` (signoff 1.6d, extracted parasitics) and
 the project's own checks inside it on the final database, each in a clean
-clone whose build folder began empty. Run r21 built the RTL and flow of
-commit 0e01d88 and ran `make signoff THREADS=12` at commit cc8c489,
-release 1.3 (record `runs/r21_release.rst`). Run r22 built the RTL and
-flow of commit 4363158 and ran `make signoff THREADS=10` at commit
-2df9ade, release 1.4, which adds only testbench cases and documents
-(record `runs/r22_release.rst`). The figures of runs r10 to r19 are in
-their records.
+clone. Run r22 built the RTL and flow of commit 4363158 from an empty build
+folder and ran `make signoff THREADS=10` at commit 2df9ade, release 1.4
+(record `runs/r22_release.rst`). Run r23 built commit 76b36f7 from the
+clock trees on, on run r22's placement, and ran `make signoff THREADS=10`
+at the same commit, release 1.5 (record `runs/r23_release.rst`). The
+figures of runs r10 to r21 are in their records.
 
-| Target | Limit | r21, cc8c489 (release 1.3) | r22, 2df9ade (release 1.4) |
+| Target | Limit | r22, 2df9ade (release 1.4) | r23, 76b36f7 (release 1.5) |
 | --- | --- | --- | --- |
 | Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | 2,997 |
 | Bench runs | all pass | 16 of 16 items | 16 of 16 items |
-| Line and branch coverage | 90% | 98.17% lines, 97.12% branches | 98.17% lines, 97.11% branches |
+| Line and branch coverage | 90% | 98.17% lines, 97.11% branches | 98.17% lines, 97.11% branches |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (one more of each proved equivalent) | 27 of 30, 17 of 20 (one more of each proved equivalent) |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 89,973 placed (7,732 hold buffers, 17 ECO delay cells) | 90,590 instances other than taps and fillers, SRAMs included; 83,557 after synthesis (7,596 hold buffers, 26 ECO delay cells) |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 90,590 instances other than taps and fillers, SRAMs included; 83,557 after synthesis (7,596 hold buffers, 26 ECO delay cells) | 90,203 instances other than taps and fillers, SRAMs included; 83,557 after synthesis (7,012 hold buffers, 175 ECO delay cells) |
 | Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | 40,956 um2 |
-| Setup, func, SS / TT / FF | no negative slack | +14.4 / +291.4 / +376.0 ps | +16.3 / +289.5 / +364.1 ps |
-| Setup, shift, SS / TT / FF | no negative slack | +928.3 / +951.7 / +963.3 ps | +934.3 / +956.2 / +966.4 ps |
-| Hold, func, SS / TT / FF | no negative slack | +17.7 / +13.8 / +4.6 ps | +5.4 / +11.1 / +4.2 ps |
-| Hold, shift, SS / TT / FF | no negative slack | +22.6 / +13.8 / +4.6 ps | +8.5 / +7.5 / +5.3 ps |
-| Clock slew at the registers (TT) | 60 ps | 35.263 ps worst, 0 of 10,513 pins over | 31.136 ps worst, 0 of 10,513 pins over |
+| Setup, func, SS / TT / FF | no negative slack | +16.3 / +289.5 / +364.1 ps | +15.1 / +293.6 / +384.9 ps |
+| Setup, shift, SS / TT / FF | no negative slack | +934.3 / +956.2 / +966.4 ps | +934.2 / +956.1 / +966.3 ps |
+| Hold, func, SS / TT / FF | no negative slack | +5.4 / +11.1 / +4.2 ps | +5.5 / +11.2 / +3.1 ps |
+| Hold, shift, SS / TT / FF | no negative slack | +8.5 / +7.5 / +5.3 ps | +15.9 / +9.8 / +3.1 ps |
+| Clock slew at the registers (TT) | 60 ps | 31.136 ps worst, 0 of 10,513 pins over | 29.331 ps worst, 0 of 10,513 pins over |
 | RTL comparison (signoff rtl) | every register proved | pass | pass |
-| Data slew | 320 ps | 293.4 ps worst at SS, 0 pins over | 293.3 ps worst at SS, 0 pins over |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 35.6 ps worst (passes at 50 ps) | 48.1 ps worst in func at FF (passes at 50 ps) |
+| Data slew | 320 ps | 293.3 ps worst at SS, 0 pins over | 278.1 ps worst at SS, 0 pins over |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 48.1 ps worst in func at FF (passes at 50 ps) | 44.4 ps worst in func at FF (passes at 50 ps) |
 | Port buffer wire, pin to buffer (own check) | 5 um | 1.67 um worst (south edge), 0 over | 1.67 um worst (south edge), 0 over |
 | Routing markers, shorts, opens | none | 0, 0, 0 | 0, 0, 0 |
 | DRC (flow deck, windows) | no marker outside the stock rules | 0 | 0 |
 | LVS (metal trace) | clean | clean | clean |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 396.6 / 398.6 / 374.7 ps (clk_core open); FF 259.5 / 278.5 / 236.1 ps | SS 388.4 / 404.2 / 379.8 ps (clk_core open); FF 286.6 / 276.4 / 237.1 ps |
-| Skew per clock (own check) | 80 ps | **func SS 93.4 (clk_core open)** / 64.1 / 20.5 ps; FF 58.2 / 59.3 / 21.3 ps; shift 93.4 ps at SS over the merged trees | func SS 72.6 / 61.6 / 22.0 ps; FF 74.4 / 52.1 / 21.2 ps; **shift 72.6 ps at SS and 80.4 ps at FF over the merged trees (open)** |
-| Crossing arrivals (own check) | 50 ps at SS and FF | SS 49.4 ps, FF 47.3 ps worst; 0 pairs over | **SS 50.6 ps, 1 pair over (open)**; FF 47.8 ps worst, 0 pairs over |
-| SLVT share (own check) | 28% of cells | 8.68% of logic cells | 8.36% of logic cells |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 388.4 / 404.2 / 379.8 ps (clk_core open); FF 286.6 / 276.4 / 237.1 ps | SS 385.5 / 405.2 / 377.6 ps (clk_core open); FF 283.4 / 276.9 / 236.5 ps |
+| Skew per clock (own check) | 80 ps | func SS 72.6 / 61.6 / 22.0 ps; FF 74.4 / 52.1 / 21.2 ps; **shift 72.6 ps at SS and 80.4 ps at FF over the merged trees (open)** | func SS 53.0 / 63.1 / 22.8 ps; FF 65.8 / 52.7 / 21.9 ps; shift 63.1 ps at SS and 77.1 ps at FF over the merged trees |
+| Crossing arrivals (own check) | 50 ps at SS and FF | **SS 50.6 ps, 1 pair over (open)**; FF 47.8 ps worst, 0 pairs over | **SS 52.9 ps, 3 pairs over; FF 51.9 ps, 22 pairs over (open)** |
+| SLVT share (own check) | 28% of cells | 8.36% of logic cells | 8.42% of logic cells |
 | Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.7 mW: SRAM estimates 34.5 mW | 43.9 mW: logic 9.4 mW, SRAM estimates 34.5 mW |
-| Static IR drop (own stand-in) | 3% per rail | VDD 5.78 mV (0.83%), VSS 5.94 mV (0.85%) | VDD 5.95 mV (0.85%), VSS 6.47 mV (0.92%) |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.9 mW: logic 9.4 mW, SRAM estimates 34.5 mW | 44.0 mW: logic 9.5 mW, SRAM estimates 34.5 mW |
+| Static IR drop (own stand-in) | 3% per rail | VDD 5.95 mV (0.85%), VSS 6.47 mV (0.92%) | VDD 6.26 mV (0.89%), VSS 6.32 mV (0.90%) |
 
 ## Test command
 
@@ -130,8 +131,10 @@ routes again, and copies the database when nothing misses.
 Run r22 (10 threads, from an empty build folder, beside bench work and a
 tree-stage run) took about 8,300 s to the final database: synthesis 291 s,
 global placement 882 s, detailed routing 2,626 s (33.2 GB) and two ECO
-rounds of 1,673 and 1,497 s (34.4 GB), each routed in one try. `make
-signoff` took about 2,940 s in run r22 (3,200 s in run r21). The ECO's route sweeps
+rounds of 1,673 and 1,497 s (34.4 GB), each routed in one try. Run r23 (10
+threads, from the clock trees on) took about 7,100 s: detailed routing
+2,513 s (33.2 GB) and ECO rounds of 1,516 and 1,975 s (34.2 GB). `make
+signoff` took about 2,940 s in run r22 and 3,300 s in run r23. The ECO's route sweeps
 the whole die even for a few nets, and the router has no option that
 bounds it to a region (record r15, section 8). Run one `make` at a time in
 a build folder: the content stamps are rewritten by every make, and two
@@ -149,7 +152,7 @@ DEF and a manifest, with `handoff-check-lef` and `handoff-check-liberty`).
 
 ## Making a release
 
-    make release RUN=r22
+    make release RUN=r23
 
 A release is made on a build that `make final` and `make signoff` have
 finished, and the target builds nothing. It stops with a message when the
@@ -225,6 +228,27 @@ same verdict as release 1.2. The hand-off views and the picture came out
 byte for byte equal to the committed ones of run r19, and the crossing
 report and phase result differed only in the run name and commit, so
 nothing from this run was committed.
+
+## Release 1.5
+
+Tag v1.5 is commit 76b36f7. Run r23 built it in a clean clone from the
+clock trees to GDS, on the synthesis, floorplan and placement of run r22,
+whose inputs are unchanged at that commit (the content stamps held them),
+and ran `make signoff` and `make release RUN=r23` there (record
+`runs/r23_release.rst`). Its verdicts are:
+
+| Command | Verdict | Time |
+|---|---|---|
+| `make final THREADS=10 ECO_THREADS=10` | final database, GDS | about 7,100 s from the clock trees |
+| `make signoff THREADS=10 ECO_THREADS=10` (signoff run inside it; own checks) | SIGNOFF OPEN: 25 pass; gatesim, power and ir open on their `tool:` rows. Own checks 8 of 10 pass; clock-check fails (clk_core insertion) and crossing-report fails (3 pairs at SS, 22 at FF) | about 3,300 s |
+| `signoff run signoff/pae.toml --release -j 6` | SIGNOFF FAIL: 26 pass; gatesim, power and ir fail (the release bars allow no open row) | 1,934 s, beside the hand-off |
+| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks; the LEF equals runs r21's and r22's); Liberty check pass on 2,454 arcs at SS, TT and FF | 531 s, 1 s and 871 s |
+
+The release holds the RTL, bench, constraints, flow and sign-off
+configuration of 76b36f7 and, committed after it from run r23, the
+crossing report, the phase simulation result, the hand-off's small views,
+the layout picture, `runs/signoff.csv` and the run record. What it
+contains and what it does not is in `doc/release-1.5.rst`.
 
 ## Release 1.4
 
@@ -328,9 +352,9 @@ The RTL was frozen at commit 7916898 (design specification, section 12).
 Two changes followed for release 1.0 and 1.1 (the clock generation,
 741591b, and the response opcode reset, 6e4f46e), release 1.3 changes the
 RTL for six interface faults and the divider module, and release 1.4 for
-two more (b9e93e7). Each change has its reason in its commit message, and
-each of releases 1.3 and 1.4 has a bench case that fails without it. The
-release notes list them. Coverage and mutants run in CI.
+two more (b9e93e7); release 1.5 does not change it. Each change has its
+reason in its commit message, and each of releases 1.3 and 1.4 has a
+bench case that fails without it. The release notes list them. Coverage and mutants run in CI.
 
 ## Tools
 
@@ -353,7 +377,7 @@ release notes list them. Coverage and mutants run in CI.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages (with `cts_designed.tcl` and `clock_top.tcl`, the trial tree stage of `make clock-trial`, which the flow does not use), the own checks, reports, pictures and the release steps |
 | `signoff/` | locked limits, sign-off configuration, open items |
-| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r22 (generated; release 1.4; releases 1.3, 1.2, 1.1 and 1.0 hold those of runs r21, r19, r13 and r10) |
+| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r23 (generated; release 1.5; releases 1.4, 1.3, 1.2, 1.1 and 1.0 hold those of runs r22, r21, r19, r13 and r10) |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
 
 ## Closed
@@ -386,72 +410,75 @@ release notes list them. Coverage and mutants run in CI.
   with leaves split until within 25 um and 30 sinks, SRAM clock delay
   stages, shift hold at SS and FF, global routing with no overflow,
   detailed routing to zero markers, and the hold and slew ECO on the
-  routed database, both of whose rounds routed in one try in runs r21 and
-  r22.
-- Sign-off of run r22: SIGNOFF OPEN with only the three `tool:` rows open;
+  routed database, both of whose rounds routed in one try in runs r21 to
+  r23. Run r23 rebuilt the clock trees to GDS with the tree stage of
+  release 1.5 (clk_core leaf balance with full and half delay stages,
+  SRAM delay stages bounded by their clock's latest register, small loose
+  leaves split, bounded launch register stages).
+- Sign-off of run r23: SIGNOFF OPEN with only the three `tool:` rows open;
   setup and hold met in both modes at SS, TT and FF; clock slew, data
   slew, routing, DRC, LVS, equivalence, RTL comparison, crossings,
   constraints, exceptions, placement, grid, macros, size, goals, bench,
   coverage and mutants pass.
-- Own checks inside `make signoff` on run r22's final database: scan shift
+- Own checks inside `make signoff` on run r23's final database: scan shift
   through all 16 chains, 48 of 48 netlist runs, four-state start-up,
   phase at every release offset on the RTL and the netlist, SLVT share
-  8.36%, port buffer wire 1.67 um, divided-clock insertion and skew,
-  power and IR drop stand-ins.
+  8.42%, port buffer wire 1.67 um, the skew of every clock in both modes
+  at SS and FF (the merged trees of `shift` 77.1 ps at FF), the
+  divided-clock insertion, power and IR drop stand-ins.
 - The crossing report, the phase simulation result, the hand-off's small
-  views and the layout picture of run r22, committed as generated files;
-  releases 1.4 (run r22), 1.3 (run r21), 1.2 (run r19), 1.1 (run r13) and
-  1.0 (run r10) are tagged.
+  views and the layout picture of run r23, committed as generated files;
+  releases 1.5 (run r23), 1.4 (run r22), 1.3 (run r21), 1.2 (run r19), 1.1
+  (run r13) and 1.0 (run r10) are tagged.
 - Release steps after `make signoff` as one target, `make release
   RUN=NAME`; clock reports `make clock-levels`, `make hold-buffers`,
   `make clock-sinks`, `make clock-window` (with its failing demonstration
   in the test command), `make clock-generation` and `make clock-gate-pins`.
 - Trial tree stages outside the build and CI: `make clock-trial` (a
   designed distribution, record r15, section 6) and `make tree-trial`
-  (gate copies, generation row and branch level, record r20). Both run at
-  the current commit on any placement; their figures are those of their
-  records, not of run r22.
+  (gate copies, generation row and branch level, record r20; an own leaf
+  for a late crossing register and a half stage at the divided roots,
+  switches CLOCK_PRIVATE_LEAF and CLOCK_ROOT_HALF_STAGE, record r23,
+  section 7). Both run at the current commit on any placement; their
+  figures are those of their records, not of run r23.
 
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off run of r22 ends SIGNOFF OPEN.
+the sign-off run of r23 ends SIGNOFF OPEN.
 
-- Clock tree (own check): in run r22 clk_core reaches 388.4 ps at SS
-  (limit 350 ps; the best routed figure stays run r19's 386.6 ps), and
-  the merged trees of `shift` spread over 80.4 ps at FF (limit 80 ps;
-  72.6 ps at SS, and clk_core alone 72.6 ps at SS and 74.4 ps at FF). The
-  93.4 ps of skew of run r21 was traced to two causes (record r22,
-  section 4): the tree stage balances branch means only, so the ingress
-  registers nearest the ungated clk_core branch's drivers sat 40 to 50 ps
-  under the clock's mean, and three SRAM delay stages put capture banks
-  0 to 2 25 ps after the latest clk_core register. A tree stage that
-  balances clk_core's early leaves and bounds the SRAM stages by their own
-  clock's latest register was tried on run r22's placement (49.2 ps of
-  clk_core skew on estimates against 70.3 ps, the same latest leaf). It
-  stands in `flow/cts.tcl` behind the trial switches CLOCK_LEAF_BALANCE
-  and CLOCK_SRAM_BOUND, which the flow leaves off; it was not routed, and
-  the tree stage with both switches off was not run again after the
-  change.
-  The insertion limit is missed by every tree built (runs r06 to r22;
-  designed distribution, record r15, section 6; gate copies, record r20).
-  In `shift` the three core trees are one clock with 80 ps of skew and
-  every crossing pair must lie within 50 ps, and no tree built has a
+- Clock tree (own check): in run r23 clk_core reaches 385.5 ps at SS
+  (limit 350 ps), the best routed figure so far (run r22 388.4 ps, run
+  r19 386.6 ps). Every skew is met in both modes at SS and FF: clk_core
+  53.0 ps at SS and 65.8 ps at FF, the merged trees of `shift` 63.1 and
+  77.1 ps. The insertion limit is missed by every tree built (runs r06 to
+  r23; designed distribution, record r15, section 6; gate copies, record
+  r20). In `shift` the three core trees are one clock with 80 ps of skew
+  and every crossing pair must lie within 50 ps, and no tree built has a
   window bound (`make clock-window`) within 350 ps.
-- Crossing arrivals (own check): one pair of run r22 is 50.6 ps apart at
-  SS in `func` (`u_reset_sync.half_reset`, clk_half, to
-  `u_detector.stage_valid[8]`, clk_core; limit 50 ps). Run r21 held the
-  target with 0.6 ps to spare on another pair. No ECO was tried.
+- Crossing arrivals (own check): in run r23, 3 pairs at SS in `func` are
+  up to 52.9 ps apart (`u_reset_sync.half_reset`, clk_half, to the
+  detector's `stage_valid[11]` to `[13]`, clk_core) and 22 at FF up to
+  51.9 ps (half_reset to grant port registers, and grant port registers to
+  result port entry registers); limit 50 ps. Run r22 had one pair over,
+  at SS (50.6 ps). Every pair over the target is launched by half_reset
+  or captured by a result port entry register, both late clk_half
+  registers. An own leaf for half_reset and a half delay stage at the
+  clk_quarter root were tried at the tree stage on run r23's placement
+  (record r23, section 7; trial switches CLOCK_PRIVATE_LEAF and
+  CLOCK_ROOT_HALF_STAGE, off in the flow): on estimates they bring the
+  FF pairs to 41.9 ps, but whether the SS pairs hold once routed is not
+  known. Neither was routed, and no ECO was tried.
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, tried again on the r13 to r22
-  netlists, and power and IR cannot run the workload. In run r22 the runs
-  on the synthesized netlist stop earlier than before, at the first
+  shared edge. Every gatesim run fails, tried again on the r13 to r23
+  netlists, and power and IR cannot run the workload. Since run r22 the
+  runs on the synthesized netlist stop earlier than before, at the first
   template second flit, which gets an error response; that symptom was
   not traced. `make netlist-sim` stands in for gatesim (48 of 48), `make
   power-estimate` and `make ir-drop` for the other two.
-- Worst setup at SS is +16.3 ps in run r22, in the detector's sum unit;
+- Worst setup at SS is +15.1 ps in run r23, in the detector's end test;
   not analysed further.
 - Six mutants survive (3 of 30 and 3 of 20; one more of each was proved
   equivalent), all above the bars: the peak search's energy bit 32 stuck
@@ -493,7 +520,7 @@ the sign-off run of r22 ends SIGNOFF OPEN.
   specification gives; the integration notes ask for a time-out of at
   least 7 us plus the ring's round trip.
 - The ECO's detailed routing sweeps the whole die even for a few nets
-  (1,673 and 1,497 s for two rounds in run r22); the router has no option
+  (1,516 and 1,975 s for two rounds in run r23); the router has no option
   that bounds it to a region (record r15, section 8). The retry on
   DRT-1231 stays in the ECO.
 - The gate copy trials' enable nets were buffered but not timed as trees,
