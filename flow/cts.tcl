@@ -1383,6 +1383,8 @@ proc partner_worst {partners shift} {
 # driver is made a BUFx24 instead, if it is a BUFx12 or BUFx16f, and kept so
 # if that lowers the largest difference by 2 ps or more on estimates.
 set launch_upsized 0
+set launch_private 0
+set private_count 0
 dict for {name buffers} $launch_cells {
   set buffers [lsort -unique $buffers]
   set cell [get_cells $name]
@@ -1441,16 +1443,54 @@ dict for {name buffers} $launch_cells {
     incr launch_upsized
     puts $sram_report [format "  %s (%s): leaf driver %s made a BUFx24, largest difference %.1f to %.1f ps over %d partners" \
       $name $what [[$driver getInst] getName] $start_worst $upsized_worst [dict size $partners]]
+    continue
+  }
+  [$driver getInst] swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  puts $sram_report [format "  %s (%s): largest difference %.1f ps over %d partners (%.1f ps with a BUFx24 leaf driver)" \
+    $name $what $start_worst [dict size $partners] $upsized_worst]
+  if {![trial_switch CLOCK_PRIVATE_LEAF]} {
+    continue
+  }
+  # Under trial (CLOCK_PRIVATE_LEAF): a leaf of its own. In run r23 the
+  # half_reset register stayed on its late clk_half leaf of 23 registers
+  # (about 40 ps of leaf stage at SS), and its pairs to the detector's
+  # stage_valid registers read -52.5 ps at SS on the routed database's
+  # extraction. A BUFx4f beside the register, fed from the net above its
+  # leaf driver, drives its clock pin alone. It is kept if it lowers the
+  # largest difference by 2 ps or more and makes the leaf driver's input
+  # no more than 3 ps later (the clock pin moved onto that net in a trial
+  # made the net's 488 registers up to 18.4 ps later).
+  set parent_pin [get_pins [[$driver getInst] getName]/A]
+  set parent_before [sram_arrival $parent_pin]
+  set upper [[[$driver getInst] findITerm A] getNet]
+  set leaf_net [$iterm getNet]
+  lassign [$inst getLocation] inst_x inst_y
+  set private_name clock_private_[incr ::private_count]
+  set private_net [clock_buffer $private_name BUFx4f_ASAP7_75t_SL $upper [list $inst_x $inst_y]]
+  $iterm disconnect
+  $iterm connect $private_net
+  estimate_parasitics -placement
+  set private_worst [partner_worst [crossing_partners $cell $own_clocks] 0.0]
+  set parent_after [sram_arrival $parent_pin]
+  if {$private_worst <= $start_worst - 2.0 && $parent_after - $parent_before <= 3.0} {
+    incr launch_private
+    puts $sram_report [format "  %s (%s): own leaf %s above %s, largest difference %.1f to %.1f ps; leaf driver input %+.1f ps" \
+      $name $what $private_name [[$driver getInst] getName] $start_worst $private_worst [expr {$parent_after - $parent_before}]]
   } else {
-    [$driver getInst] swapMaster [[ord::get_db] findMaster $master]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    set private_inst [$block findInst $private_name]
+    odb::dbInst_destroy $private_inst
+    odb::dbNet_destroy $private_net
     estimate_parasitics -placement
-    puts $sram_report [format "  %s (%s): largest difference %.1f ps over %d partners (%.1f ps with a BUFx24 leaf driver), left alone" \
-      $name $what $start_worst [dict size $partners] $upsized_worst]
+    puts $sram_report [format "  %s (%s): own leaf gave %.1f ps and moved the leaf driver input by %+.1f ps, left alone" \
+      $name $what $private_worst [expr {$parent_after - $parent_before}]]
   }
 }
 estimate_parasitics -placement
 
-puts $sram_report "\nAfter $sram_delays delay stages, $launch_delays on launch registers and $launch_upsized leaf drivers upsized"
+puts $sram_report "\nAfter $sram_delays delay stages, $launch_delays on launch registers, $launch_upsized leaf drivers upsized and $launch_private own leaves"
 puts $sram_report [sram_clock_header]
 foreach row [sram_clock_rows] {
   puts $sram_report [sram_clock_line $row]
@@ -1510,27 +1550,43 @@ foreach step {before after} {
   if {$step eq "after"} {
     break
   }
+  # Under trial (CLOCK_ROOT_HALF_STAGE): one BUFx4f SLVT stage as well
+  # (15.2 ps of cell delay at SS and 9.1 ps at FF on run r22's placement).
+  # In run r23 clk_quarter sat 0.1 ps under clk_core at SS and 18.2 ps
+  # under it at FF on estimates, a full stage would have put it 19.7 ps
+  # over at SS, and on the routed database's extraction 22 clk_half and
+  # clk_quarter pairs read 50.7 to 51.9 ps at FF.
+  set half_stage [dict create slow 15.2 fast 9.1]
   foreach clock $divided_clocks {
     set best 0
+    set best_half 0
     set best_worst ""
     for {set stages 0} {$stages <= 3} {incr stages} {
-      set worst 0.0
-      foreach corner {slow fast} {
-        set means [dict get $figures $corner]
-        set gap [expr {[dict get $means $clock] - [dict get $means clk_core] + $stages * [dict get $means stage]}]
-        set worst [expr {max($worst, abs($gap))}]
-      }
-      if {$best_worst eq "" || $worst < $best_worst - 1e-3} {
-        set best $stages
-        set best_worst $worst
+      foreach half [expr {[trial_switch CLOCK_ROOT_HALF_STAGE] ? {0 1} : {0}}] {
+        set worst 0.0
+        foreach corner {slow fast} {
+          set means [dict get $figures $corner]
+          set gap [expr {[dict get $means $clock] - [dict get $means clk_core] + $stages * [dict get $means stage] \
+                         + $half * [dict get $half_stage $corner]}]
+          set worst [expr {max($worst, abs($gap))}]
+        }
+        if {$best_worst eq "" || $worst < $best_worst - 1e-3} {
+          set best $stages
+          set best_half $half
+          set best_worst $worst
+        }
       }
     }
     dict set corner_stages $clock $best
+    set net [dict get $root_nets $clock]
     if {$best > 0} {
-      set net [dict get $root_nets $clock]
       add_delay $net [tree_loads $net] $best BUFx16f_ASAP7_75t_SL
     }
-    puts $corner_report [format "         %s root +%d BUFx16f_ASAP7_75t_SL (larger gap %.1f ps)" $clock $best $best_worst]
+    if {$best_half > 0} {
+      add_delay $net [tree_loads $net] 1 BUFx4f_ASAP7_75t_SL
+    }
+    puts $corner_report [format "         %s root +%d BUFx16f_ASAP7_75t_SL +%d BUFx4f_ASAP7_75t_SL (larger gap %.1f ps)" \
+      $clock $best $best_half $best_worst]
   }
   estimate_parasitics -placement
 }
