@@ -1449,18 +1449,15 @@ dict for {name buffers} $launch_cells {
   estimate_parasitics -placement
   puts $sram_report [format "  %s (%s): largest difference %.1f ps over %d partners (%.1f ps with a BUFx24 leaf driver)" \
     $name $what $start_worst [dict size $partners] $upsized_worst]
-  if {![trial_switch CLOCK_PRIVATE_LEAF]} {
-    continue
-  }
-  # Under trial (CLOCK_PRIVATE_LEAF): a leaf of its own. In run r23 the
-  # half_reset register stayed on its late clk_half leaf of 23 registers
-  # (about 40 ps of leaf stage at SS), and its pairs to the detector's
-  # stage_valid registers read -52.5 ps at SS on the routed database's
-  # extraction. A BUFx4f beside the register, fed from the net above its
-  # leaf driver, drives its clock pin alone. It is kept if it lowers the
-  # largest difference by 2 ps or more and makes the leaf driver's input
-  # no more than 3 ps later (the clock pin moved onto that net in a trial
-  # made the net's 488 registers up to 18.4 ps later).
+  # A leaf of its own. In run r23 the half_reset register stayed on its
+  # late clk_half leaf of 23 registers (about 40 ps of leaf stage at SS),
+  # and its pairs to the detector's stage_valid registers read -52.5 ps at
+  # SS on the routed database's extraction. A BUFx4f beside the register,
+  # fed from the net above its leaf driver, drives its clock pin alone. It
+  # is kept if it lowers the largest difference by 2 ps or more and makes
+  # the leaf driver's input no more than 3 ps later (the clock pin moved
+  # onto that net in a trial made the net's 488 registers up to 18.4 ps
+  # later).
   set parent_pin [get_pins [[$driver getInst] getName]/A]
   set parent_before [sram_arrival $parent_pin]
   set upper [[[$driver getInst] findITerm A] getNet]
@@ -1550,19 +1547,19 @@ foreach step {before after} {
   if {$step eq "after"} {
     break
   }
-  # Under trial (CLOCK_ROOT_HALF_STAGE): one BUFx4f SLVT stage as well
-  # (15.2 ps of cell delay at SS and 9.1 ps at FF on run r22's placement).
-  # In run r23 clk_quarter sat 0.1 ps under clk_core at SS and 18.2 ps
-  # under it at FF on estimates, a full stage would have put it 19.7 ps
-  # over at SS, and on the routed database's extraction 22 clk_half and
-  # clk_quarter pairs read 50.7 to 51.9 ps at FF.
+  # Each choice may add one BUFx4f SLVT stage as well (15.2 ps of cell
+  # delay at SS and 9.1 ps at FF on run r22's placement). In run r23
+  # clk_quarter sat 0.1 ps under clk_core at SS and 18.2 ps under it at FF
+  # on estimates, a full stage would have put it 19.7 ps over at SS, and on
+  # the routed database's extraction 22 clk_half and clk_quarter pairs read
+  # 50.7 to 51.9 ps at FF.
   set half_stage [dict create slow 15.2 fast 9.1]
   foreach clock $divided_clocks {
     set best 0
     set best_half 0
     set best_worst ""
     for {set stages 0} {$stages <= 3} {incr stages} {
-      foreach half [expr {[trial_switch CLOCK_ROOT_HALF_STAGE] ? {0 1} : {0}}] {
+      foreach half {0 1} {
         set worst 0.0
         foreach corner {slow fast} {
           set means [dict get $figures $corner]

@@ -274,13 +274,12 @@ clock-window-fails:
 # -----------------------------------------------------------------------------
 
 # The flow's tree stage with the trial switches of flow/cts.tcl
-# (CLOCK_GATE_COPIES, CLOCK_BRANCH_LEVEL, CLOCK_GENERATION_ROW,
-# CLOCK_PRIVATE_LEAF, CLOCK_ROOT_HALF_STAGE), then the
+# (CLOCK_GATE_COPIES, CLOCK_BRANCH_LEVEL, CLOCK_GENERATION_ROW), then the
 # hold stages, on the placed database in a folder of its own. The scripts
 # are copied first, since OpenROAD reads a script as it runs. Its reports
 # are on placement estimates and judge the tree stage's database.
 TREE_TRIAL_DIR ?= build/tree-trial
-export CLOCK_GATE_COPIES CLOCK_BRANCH_LEVEL CLOCK_GENERATION_ROW CLOCK_PRIVATE_LEAF CLOCK_ROOT_HALF_STAGE
+export CLOCK_GATE_COPIES CLOCK_BRANCH_LEVEL CLOCK_GENERATION_ROW
 
 tree-trial: $(FLOW_DIR)/3_place.odb
 	@mkdir -p $(TREE_TRIAL_DIR)/reports && rm -rf $(TREE_TRIAL_DIR)/src && mkdir -p $(TREE_TRIAL_DIR)/src
