@@ -143,8 +143,10 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/route.st
 # The hold ECO of mk/eco.mk times the routed database on sign-off's
 # extraction in both modes at SS and FF, and fixes what misses with delay
 # cells before the final stage. It copies the routed database when nothing
-# misses.
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/final.stamp
+# misses. Its crossing round then delays the clock pins of registers in
+# crossing pairs near the 50 ps target, and copies its input when there
+# are none.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_crossing.odb $(FLOW_DIR)/final.stamp
 
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(ROUTE_STAGES))):
 	INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports \

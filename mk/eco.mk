@@ -51,7 +51,7 @@ export ECO_HOLD_TARGET ECO_SETUP_MARGIN ECO_DELAY_CELL ECO_STAGE_SS ECO_STAGE_FF
        ECO_MAX_STAGES ECO_ROUTE_ITERATIONS ECO_ROUTE_FREE_GB ECO_MARKER_LIMIT \
        ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SLEW_BUFFER
 
-.PHONY: eco eco-check eco-check-fails eco-check-slew-fails eco-markers-fails
+.PHONY: eco eco-check eco-check-fails eco-check-slew-fails eco-markers-fails eco-crossing-fails
 
 eco: $(ECO_OUTPUT)
 
@@ -143,6 +143,107 @@ $(ECO_OUTPUT): $(ECO_INPUT) $(ECO_DIR)/eco.stamp
 	done; \
 	cp $$database $@
 	@cat $(ECO_REPORT)
+
+# -----------------------------------------------------------------------------
+# Crossing round
+# -----------------------------------------------------------------------------
+
+# After the hold ECO, the crossing report's sessions of func at SS and FF
+# time the database on sign-off's extraction, and flow/eco_crossing.tcl
+# puts delay cells ahead of the clock pin of registers in sync pairs over
+# ECO_CROSSING_TARGET (2 ps inside the 50 ps target, for the difference
+# between this extraction and sign-off's). The result is timed again for
+# hold, setup and slew and with the crossing report, and the stage fails
+# unless all of them pass. Without a pair over the target it copies its
+# input. The cell's delays are predictions from the tree stage (BUFx4f
+# SLVT, 15.2 ps at SS and 9.1 ps at FF on run r22's placement).
+CROSSING_ECO_INPUT     ?= $(ECO_OUTPUT)
+CROSSING_ECO_OUTPUT    ?= $(ECO_DIR)/7_crossing.odb
+CROSSING_ECO_WORK      ?= $(ECO_DIR)/7_crossing
+CROSSING_ECO_REPORT    ?= $(ECO_REPORT_DIR)/7_crossing.rpt
+ECO_CROSSING_TARGET    ?= 48
+ECO_CROSSING_CELL      ?= BUFx4f_ASAP7_75t_SL
+ECO_CROSSING_DELAY_SS  ?= 15.2
+ECO_CROSSING_DELAY_FF  ?= 9.1
+ECO_CROSSING_MAX_CELLS ?= 2
+
+export ECO_CROSSING_TARGET ECO_CROSSING_CELL ECO_CROSSING_DELAY_SS ECO_CROSSING_DELAY_FF ECO_CROSSING_MAX_CELLS
+
+# Shell text that runs the crossing report of database $(1) on SPEF $(2)
+# in func at SS and FF, each session writing $(3)_func_CORNER.tsv. A session
+# whose table lacks its end line fails the recipe; the verdicts are read
+# from the tables afterwards.
+define crossing_sessions
+sessions=""; \
+for corner in SS FF; do \
+    rm -f $(3)_func_$$corner.tsv; \
+    MODE=func CORNER=$$corner INPUT_DB=$(1) SDC=$(ECO_FUNC_SDC) SPEF=$(2) REPORT=$(3)_func_$$corner.rpt \
+        /usr/bin/time -f "7_crossing $(notdir $(3)) func $$corner: %e s, peak %M kB" -a -o $(ECO_DIR)/stage_times.txt \
+        $(ECO_OPENROAD) -threads 2 -log $(3)_func_$$corner.log scripts/crossing_report.tcl > /dev/null & \
+    sessions="$$sessions $$!"; \
+done; \
+for session in $$sessions; do wait $$session || true; done; \
+for corner in SS FF; do \
+    grep -q "^# end " $(3)_func_$$corner.tsv 2>/dev/null || \
+        { echo "eco: crossing session $(3)_func_$$corner wrote no complete table"; \
+          grep -h "ERROR\|Error" $(3)_func_$$corner.log | tail -n 5; exit 1; }; \
+done
+endef
+
+$(ECO_DIR)/crossing_eco.stamp: FORCE
+	@mkdir -p $(ECO_DIR)
+	$(call stamp,flow/setup.tcl flow/eco_crossing.tcl flow/eco_seams.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_check.tcl flow/eco_markers.tcl scripts/crossing_report.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),$(ECO_CROSSING_TARGET) $(ECO_CROSSING_CELL) $(ECO_CROSSING_DELAY_SS) $(ECO_CROSSING_DELAY_FF) $(ECO_CROSSING_MAX_CELLS) $(ECO_ROUTE_ITERATIONS) $(ECO_MARKER_LIMIT) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN))
+
+$(CROSSING_ECO_OUTPUT): $(CROSSING_ECO_INPUT) $(ECO_DIR)/crossing_eco.stamp
+	rm -rf $(CROSSING_ECO_WORK)
+	@mkdir -p $(CROSSING_ECO_WORK) $(ECO_REPORT_DIR)
+	@echo "# written by mk/eco.mk: crossing round on $(CROSSING_ECO_INPUT)" > $(CROSSING_ECO_REPORT)
+	$(call eco_analysis,$(CROSSING_ECO_INPUT),_crossing1,$(CROSSING_ECO_WORK),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(CROSSING_ECO_REPORT))
+	$(call crossing_sessions,$(CROSSING_ECO_INPUT),$(CROSSING_ECO_WORK)/analysis_crossing1.spef,$(CROSSING_ECO_WORK)/crossing1)
+	INPUT_DB=$(CROSSING_ECO_INPUT) OUTPUT_DB=$(CROSSING_ECO_WORK)/round1.odb REPORT_DIR=$(ECO_REPORT_DIR) \
+	    FLOW_CORNERS=slow THREADS=$(ECO_THREADS) ECO_CROSSING_PLAN=$(CROSSING_ECO_WORK)/plan.txt \
+	    ECO_CROSSING_TABLES="$(CROSSING_ECO_WORK)/crossing1_func_SS.tsv $(CROSSING_ECO_WORK)/crossing1_func_FF.tsv" \
+	    /usr/bin/time -f "7_crossing round: %e s, peak %M kB" -a -o $(ECO_DIR)/stage_times.txt \
+	    $(ECO_OPENROAD) -threads $(ECO_THREADS) -log $(CROSSING_ECO_WORK)/round1.log flow/eco_crossing.tcl > /dev/null || \
+	    { grep -E "ERROR|Error" $(CROSSING_ECO_WORK)/round1.log | tail -n 12; exit 1; }
+	@{ echo; echo "Crossing round"; sed 's/^/  /' $(CROSSING_ECO_WORK)/plan.txt; } >> $(CROSSING_ECO_REPORT)
+	@if ! grep -q "^delay" $(CROSSING_ECO_WORK)/plan.txt; then \
+	    echo "  no pair over $(ECO_CROSSING_TARGET) ps with a register to delay; input copied" >> $(CROSSING_ECO_REPORT); \
+	    grep -q "^# end CROSSING PASS" $(CROSSING_ECO_WORK)/crossing1_func_SS.tsv && \
+	    grep -q "^# end CROSSING PASS" $(CROSSING_ECO_WORK)/crossing1_func_FF.tsv || \
+	    { echo "eco: crossing pairs over 50 ps remain, see $(CROSSING_ECO_REPORT)"; exit 1; }; \
+	    cp $(CROSSING_ECO_INPUT) $@; cat $(CROSSING_ECO_REPORT); exit 0; \
+	fi; \
+	ECO_DRC_REPORT=$(ECO_REPORT_DIR)/7_crossing_drc.rpt tclsh flow/eco_markers.tcl; \
+	$(call eco_analysis,$(CROSSING_ECO_WORK)/round1.odb,_crossing2,$(CROSSING_ECO_WORK),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(CROSSING_ECO_REPORT)); \
+	$(call crossing_sessions,$(CROSSING_ECO_WORK)/round1.odb,$(CROSSING_ECO_WORK)/analysis_crossing2.spef,$(CROSSING_ECO_WORK)/crossing2); \
+	for corner in SS FF; do \
+	    echo "  after the round, func $$corner: $$(grep '^# end' $(CROSSING_ECO_WORK)/crossing2_func_$$corner.tsv | sed 's/^# end //')" >> $(CROSSING_ECO_REPORT); \
+	done; \
+	cat $(CROSSING_ECO_REPORT); \
+	grep -qx clean $(CROSSING_ECO_WORK)/analysis_crossing2.status || \
+	    { echo "eco: hold, setup or slew misses after the crossing round, see $(CROSSING_ECO_REPORT)"; exit 1; }; \
+	grep -q "^# end CROSSING PASS" $(CROSSING_ECO_WORK)/crossing2_func_SS.tsv && \
+	grep -q "^# end CROSSING PASS" $(CROSSING_ECO_WORK)/crossing2_func_FF.tsv || \
+	    { echo "eco: crossing pairs over 50 ps after the crossing round, see $(CROSSING_ECO_REPORT)"; exit 1; }; \
+	cp $(CROSSING_ECO_WORK)/round1.odb $@
+
+# The crossing round's first SS table cut after its first 100 lines (no
+# end line, as when a session stops). The target passes only when
+# flow/eco_crossing.tcl refuses it before any edit.
+eco-crossing-fails:
+	@test -f $(CROSSING_ECO_WORK)/crossing1_func_SS.tsv || { echo "no crossing table in $(CROSSING_ECO_WORK): run the crossing round first"; exit 1; }
+	@mkdir -p $(ECO_CHECK_DIR)-crossing
+	head -n 100 $(CROSSING_ECO_WORK)/crossing1_func_SS.tsv > $(ECO_CHECK_DIR)-crossing/cut_func_SS.tsv
+	if INPUT_DB=$(CROSSING_ECO_INPUT) OUTPUT_DB=$(ECO_CHECK_DIR)-crossing/round.odb REPORT_DIR=$(ECO_CHECK_DIR)-crossing \
+	    FLOW_CORNERS=slow THREADS=1 ECO_CROSSING_PLAN=$(ECO_CHECK_DIR)-crossing/plan.txt \
+	    ECO_CROSSING_TABLES="$(ECO_CHECK_DIR)-crossing/cut_func_SS.tsv $(CROSSING_ECO_WORK)/crossing1_func_FF.tsv" \
+	    $(ECO_OPENROAD) -threads 1 -log $(ECO_CHECK_DIR)-crossing/round.log flow/eco_crossing.tcl > /dev/null; then \
+	    echo "eco_crossing accepted a table without its end line"; exit 1; \
+	fi
+	grep -q "has no end line" $(ECO_CHECK_DIR)-crossing/round.log
+	test ! -e $(ECO_CHECK_DIR)-crossing/round.odb
+	@echo "eco_crossing refused the cut table as expected"
 
 # -----------------------------------------------------------------------------
 # Analysis alone
