@@ -204,8 +204,8 @@ $(CROSSING_ECO_OUTPUT): $(CROSSING_ECO_INPUT) $(ECO_DIR)/crossing_eco.stamp
 	    FLOW_CORNERS=slow THREADS=$(ECO_THREADS) ECO_CROSSING_PLAN=$(CROSSING_ECO_WORK)/plan.txt \
 	    ECO_CROSSING_TABLES="$(CROSSING_ECO_WORK)/crossing1_func_SS.tsv $(CROSSING_ECO_WORK)/crossing1_func_FF.tsv" \
 	    /usr/bin/time -f "7_crossing round: %e s, peak %M kB" -a -o $(ECO_DIR)/stage_times.txt \
-	    $(ECO_OPENROAD) -threads $(ECO_THREADS) -log $(CROSSING_ECO_WORK)/round1.log flow/eco_crossing.tcl > /dev/null || \
-	    { grep -E "ERROR|Error" $(CROSSING_ECO_WORK)/round1.log | tail -n 12; exit 1; }
+	    $(ECO_OPENROAD) -threads $(ECO_THREADS) -log $(CROSSING_ECO_WORK)/round1.log flow/eco_crossing.tcl \
+	    > $(CROSSING_ECO_WORK)/round1.out 2>&1 || { grep -E "ERROR|Error" $(CROSSING_ECO_WORK)/round1.out | tail -n 12; exit 1; }
 	@{ echo; echo "Crossing round"; sed 's/^/  /' $(CROSSING_ECO_WORK)/plan.txt; } >> $(CROSSING_ECO_REPORT)
 	@if ! grep -q "^delay" $(CROSSING_ECO_WORK)/plan.txt; then \
 	    echo "  no pair over $(ECO_CROSSING_TARGET) ps with a register to delay; input copied" >> $(CROSSING_ECO_REPORT); \
@@ -230,7 +230,8 @@ $(CROSSING_ECO_OUTPUT): $(CROSSING_ECO_INPUT) $(ECO_DIR)/crossing_eco.stamp
 
 # The crossing round's first SS table cut after its first 100 lines (no
 # end line, as when a session stops). The target passes only when
-# flow/eco_crossing.tcl refuses it before any edit.
+# flow/eco_crossing.tcl refuses it before any edit. OpenROAD prints a
+# script's error on its standard output, not into its -log file.
 eco-crossing-fails:
 	@test -f $(CROSSING_ECO_WORK)/crossing1_func_SS.tsv || { echo "no crossing table in $(CROSSING_ECO_WORK): run the crossing round first"; exit 1; }
 	@mkdir -p $(ECO_CHECK_DIR)-crossing
@@ -238,10 +239,11 @@ eco-crossing-fails:
 	if INPUT_DB=$(CROSSING_ECO_INPUT) OUTPUT_DB=$(ECO_CHECK_DIR)-crossing/round.odb REPORT_DIR=$(ECO_CHECK_DIR)-crossing \
 	    FLOW_CORNERS=slow THREADS=1 ECO_CROSSING_PLAN=$(ECO_CHECK_DIR)-crossing/plan.txt \
 	    ECO_CROSSING_TABLES="$(ECO_CHECK_DIR)-crossing/cut_func_SS.tsv $(CROSSING_ECO_WORK)/crossing1_func_FF.tsv" \
-	    $(ECO_OPENROAD) -threads 1 -log $(ECO_CHECK_DIR)-crossing/round.log flow/eco_crossing.tcl > /dev/null; then \
+	    $(ECO_OPENROAD) -threads 1 -log $(ECO_CHECK_DIR)-crossing/round.log flow/eco_crossing.tcl \
+	    > $(ECO_CHECK_DIR)-crossing/round.out 2>&1; then \
 	    echo "eco_crossing accepted a table without its end line"; exit 1; \
 	fi
-	grep -q "has no end line" $(ECO_CHECK_DIR)-crossing/round.log
+	grep -q "has no end line" $(ECO_CHECK_DIR)-crossing/round.out
 	test ! -e $(ECO_CHECK_DIR)-crossing/round.odb
 	@echo "eco_crossing refused the cut table as expected"
 
