@@ -20,10 +20,11 @@ M8 and M9 carry power only. Ports, registers and behaviour are given in the
 interface specification, and sizes, clocking and floorplan in the design
 specification.
 
-The block is not signed off: release 1.5 is tagged with the open items of
+The block is not signed off: release 1.6 is tagged with the open items of
 section 11. Its views in ``handoff`` and the figures below come from run
-r23, the release run of 1.5 (commit 76b36f7: clock trees to GDS on the
-placement of run r22, sign-off at the same commit).
+r24, the release run of 1.6 (commit eb01ff4: clock trees to GDS on the
+placement of runs r22 and r23, with the crossing round after the hold
+ECO; sign-off at the same flow).
 
 2. Pins
 =======
@@ -33,14 +34,13 @@ placement of run r22, sign-off at the same commit).
 
 The 759 signal pins lie on the four die edges, on M4 at the east and west
 and on M5 at the north and south. They are listed below with their
-positions in run r23 (the same as in runs r15 to r22; its LEF equals runs
-r21's and r22's byte for byte), measured from the die origin at the lower left. Each
+positions in run r24 (the same as in runs r15 to r23; its LEF equals runs r21's to r23's byte for byte), measured from the die origin at the lower left. Each
 pin but clk_core and clk_ring has a port buffer in the row beside it,
 within 5 um of wire (design specification, section 7.3), and no pin faces
 a macro that stands on a core edge.
 
 =====  =====  ===========================================  =====  =====================
-Side   Layer  Pins                                         Count  Position (r23, um)
+Side   Layer  Pins                                         Count  Position (r24, um)
 =====  =====  ===========================================  =====  =====================
 West   M4     rx_data[383:0], rx_valid                     385    y 16.0 to 126.6
 North  M5     grant_valid, grant_onu, grant_start,         58     x 57.8 to 74.2
@@ -114,42 +114,43 @@ clocked by clk_core.
 
 The chip balances its own registers on these ports against the block's
 clock latency. The figures below were measured by the clock check on the
-final database of run r23 with sign-off's extracted parasitics, as late
+final database of run r24 with sign-off's extracted parasitics, as late
 arrivals with the 5% derate, from the clock pin to the register and SRAM
 clock pins (ps).
 
 ===========  ============  ============  ============  ============
 Clock        SS mean       SS latest     FF mean       FF latest
 ===========  ============  ============  ============  ============
-clk_core     351.3         385.5         234.2         283.4
-clk_half     369.1         405.2         245.2         276.9
-clk_quarter  364.6         377.6         224.7         236.5
-clk_ring     85.3          89.1          55.2          58.7
+clk_core     351.4         383.8         234.2         281.5
+clk_half     368.6         403.9         245.4         278.1
+clk_quarter  381.3         395.9         235.0         248.2
+clk_ring     85.3          89.6          55.3          59.1
 ===========  ============  ============  ============  ============
 
 In ``shift`` the three core-derived trees form one clock whose leaves
-spread from 324.5 to 387.5 ps at SS and from 206.4 to 283.4 ps at FF (run
-r23), 63.1 and 77.1 ps against the skew limit of 80 ps. The divided clocks
+spread from 326.1 to 387.2 ps at SS and from 216.6 to 281.5 ps at FF (run
+r24), 61.2 and 64.9 ps against the skew limit of 80 ps. The divided clocks
 meet the specification's 420 ps at SS, and clk_core misses its 350 ps by
-35.5 ps. The Liberty models in ``handoff`` carry the
+33.8 ps. The Liberty models in ``handoff`` carry the
 latency that the chip must use.
 
 3.3 Clock distribution as built
 -------------------------------
 
-The clock distribution of run r23 is built by the flow's tree stage
-(``flow/cts.tcl``) in the order below; the arrivals per level are those of
-``make clock-levels`` on run r23's final database and sign-off's
-extraction (SS, late, with the derate, ps).
+The clock distribution of run r24 is built by the flow's tree stage
+(``flow/cts.tcl``) and the crossing round after the hold ECO
+(``flow/eco_crossing.tcl``) in the order below; the arrivals per level
+are those of ``make clock-levels`` on run r24's final database and
+sign-off's extraction (SS, late, with the derate, ps).
 
 * Generation. clk_core enters on M5 at the north edge and drives, at the
   pin, the clk_core root buffer (BUFx16f) and a generation buffer
   (BUFx12f) that clocks the three divider flops and the bypass legs. Each
   divided clock leaves its bypass mux (AO22x2) into a root buffer beside
   it (BUFx24 for clk_half, BUFx16f for clk_quarter).
-  The clock edge reaches the input of the clk_half root buffer at 112.4
-  ps and that of the clk_quarter root buffer at 111.1 ps (the clk_core
-  root buffer's at 10.9 ps).
+  The clock edge reaches the input of the clk_half root buffer at 111.6
+  ps and that of the clk_quarter root buffer at 112.0 ps (the clk_core
+  root buffer's at 11.0 ps).
 * Trees. The tree builder builds one tree per clock root and per clock
   gate, with leaves of at most 45 registers within 30 um. The tree stage
   then splits every leaf of two sinks or more whose sinks span more than
@@ -157,23 +158,34 @@ extraction (SS, late, with the derate, ps).
   30 sinks in two; leaf buffers are BUFx12, and branch drivers whose slew
   is high are upsized to BUFx24. The four lane clock gates of the
   correlator and the detector's gate stand inside their trees as taps
-  (the clk_half taps, the four lane gates, at 244.7 ps mean; the
-  detector's gate on clk_core at 161.9 ps).
+  (the clk_half taps, the four lane gates, at 243.8 ps mean; the
+  detector's gate on clk_core at 162.4 ps).
 * SRAMs. Each SRAM clock pin has a BUFx16f of its own beside it, fed from
   the net above its nearest register leaf. Capture banks 3 to 5 take one,
   two and one delay stages, so that they arrive with the clk_half
   registers that their read data reaches, and no SRAM is delayed past the
   latest register of its own clock; the clk_core reset synchronizer's
   output register, which launches into the correlator's SRAMs, takes one
-  delay stage on its own clock pin.
+  delay stage on its own clock pin. The clk_half reset synchronizer's
+  output register (``u_reset_sync.half_reset``), which launches into
+  clk_core and clk_quarter registers, has a leaf buffer (BUFx4f) of its
+  own, fed from the net above its former leaf, so that it arrives about
+  15 ps earlier than that late leaf (placement estimates).
 * Balance. The branches of each clock are brought within 15 ps of its
   latest branch, the clk_core root is padded by two delay stages and
   the clk_quarter root by five, so
   that the three core-derived means meet within 15 ps at SS and FF
-  (placement estimates). Each clk_core leaf whose registers arrive more
-  than 9 ps before the clock's mean then takes the full (BUFx4) and half
-  (BUFx4f) delay stages that bring it nearest the mean: 7 full and 34
-  half stages in run r23.
+  (placement estimates); the clk_quarter root then takes one half stage
+  (BUFx4f) more, which brings its mean from 18 ps before clk_core's at FF
+  to 10 ps before it, and from level to 14 ps after it at SS. Each
+  clk_core leaf whose registers arrive more than 9 ps before the clock's
+  mean then takes the full (BUFx4) and half (BUFx4f) delay stages that
+  bring it nearest the mean: 7 full and 34 half stages in run r24.
+* Crossing round. After routing and the hold ECO, a register whose sync
+  pair with another core-derived clock exceeds 48 ps on sign-off's
+  extraction gets a BUFx4f ahead of its clock pin. In run r24 one
+  register took one: ``u_result_port.abort_tag[1]`` (clk_core), about 18
+  ps later at SS than its leaf.
 
 Arrivals at the input pins of each level (SS, late, with the derate,
 mean / latest, ps):
@@ -181,23 +193,25 @@ mean / latest, ps):
 =============================  ===============  ===============  ===============
 Level                          clk_core         clk_half         clk_quarter
 =============================  ===============  ===============  ===============
-Root buffer                    10.9             112.4            111.1
-Clock gate taps                161.9 (1 gate)   244.7 / 253.7    none
-Delay stages                   288.5 / 345.2    none             185.6 / 237.3
-SRAM clock buffers             330.8 / 339.5    330.8 / 345.1    333.2
-Registers                      351.2 / 385.5    369.1 / 405.2    364.6 / 377.6
-SRAM clock pins                366.6 / 382.6    367.9 / 385.3    368.0
+Root buffer                    11.0             111.6            112.0
+Clock gate taps                162.4 (1 gate)   243.8 / 252.8    none
+Delay stages                   288.9 / 344.1    none             191.0 / 253.6
+SRAM clock buffers             330.0 / 339.3    330.4 / 345.2    350.9
+Registers                      351.3 / 383.8    368.6 / 403.9    381.3 / 395.9
+SRAM clock pins                365.7 / 381.4    367.6 / 385.4    385.9
 =============================  ===============  ===============  ===============
 
 The 48 delay stages of clk_core are the two at its root, the 41 of the
 leaf balance, the one on the launch register's clock pin and the four of
-the capture banks.
+the capture banks; the six of clk_quarter are the five full stages and
+the half stage at its root. The crossing round's cell ahead of
+``u_result_port.abort_tag[1]`` is not one of the 48.
 
 The clk_core registers must arrive with the clk_half ones: in ``shift`` the
 three trees form one clock with an 80 ps skew limit, and every crossing
 pair of two core-derived clocks must lie within 50 ps (the crossing report
-beside these notes). This padding is what puts the latest clk_core leaf
-over the specification's 350 ps.
+beside these notes; 47.6 ps at SS at most in run r24). This padding is
+what puts the latest clk_core leaf over the specification's 350 ps.
 
 4. Sync pulse and resets
 ========================
@@ -263,7 +277,7 @@ disagree after a shift.
 The design is full scan, with 16 chains that start at scan_in[i] and end at
 scan_out[i]. ``shift`` holds test_mode and scan_en high and runs clk_core
 and clk_ring at 100 MHz. Chains 0 to 14 shift on clk_core and chain 15 on
-clk_ring. scan_en also opens every clock gate. The chains of run r23 are
+clk_ring. scan_en also opens every clock gate. The chains of run r24 are
 listed below, as its scan shift check read them from the final database.
 
 =======  ======================  =====================  ===========
@@ -342,16 +356,16 @@ and 2.5 mW for each of the 3 fakeram_256x64, 34.5 mW in all. The design
 specification (section 10) estimates about 42 mW for the whole block, about
 60 mA. Sign-off's power and IR checks cannot run, because they simulate
 the final netlist without delays and the workload then fails at start-up.
-The project's own estimates take their place. On run r23 the workload
+The project's own estimates take their place. On run r24 the workload
 draws 44.0 mW at TT (9.5 mW of logic with its own activity, 34.5 mW of
 SRAM estimates), and the static drop from the 8 M9 pins of each rail is
-6.26 mV (0.89%) on VDD and 6.32 mV (0.90%) on VSS.
+6.29 mV (0.90%) on VDD and 6.35 mV (0.91%) on VSS.
 
 8. SRAMs
 ========
 
 The block holds 21 SRAMs of the kit's example macros in three columns.
-They are listed below with the x position of each column in runs r07 to r23
+They are listed below with the x position of each column in runs r07 to r24
 (the floorplan stages have not changed since run r07), where
 each column stands on the south core edge with 2.16 um between stacked
 macros (abutted in run r06).
@@ -430,7 +444,7 @@ Target                                    Writes
 
 The crossing report and the phase simulation result are kept in ``doc``
 beside these notes, each written by its generator and naming its run, both
-from run r23. The hand-off's small views of run r23 (LEF, Liberty, SDC and
+from run r24. The hand-off's small views of run r24 (LEF, Liberty, SDC and
 the manifest) are committed in ``handoff``.
 
 11. Open items
@@ -439,20 +453,15 @@ the manifest) are committed in ``handoff``.
 The items below stand open for integration. Every miss of the sign-off
 checks stands in the project's pending list with its figure.
 
-* The block is not signed off. On run r23 sign-off ends SIGNOFF OPEN:
+* The block is not signed off. On run r24 sign-off ends SIGNOFF OPEN:
   every check passes but gatesim, power and IR drop, which cannot run (see
   section 7.2).
-* The clk_core insertion at SS is 385.5 ps against the specification's
-  350 ps in run r23 (sections 3.2 and 3.3); every skew is met, the merged
-  trees of ``shift`` at 77.1 ps at FF. The chip must balance against the
-  clock arcs of the hand-off's Liberty models (run r23), and not against
+* The clk_core insertion at SS is 383.8 ps against the specification's
+  350 ps in run r24 (sections 3.2 and 3.3); every skew is met, the merged
+  trees of ``shift`` at 64.9 ps at FF. The chip must balance against the
+  clock arcs of the hand-off's Liberty models (run r24), and not against
   the limit.
-* 25 crossing pairs of run r23 miss the 50 ps target in ``func``: 3 at SS
-  (up to 52.9 ps, from the clk_half reset synchronizer's output register to
-  detector pipeline registers) and 22 at FF (up to 51.9 ps, between that
-  register or grant port registers and result port registers); the
-  crossing report beside these notes lists them.
 * Power and static IR drop rest on the project's own estimates, since
   sign-off's checks cannot run the workload (section 7.2).
 * The phase simulation passes on the RTL and on the final netlist of run
-  r23 (the divider phase simulation result beside these notes).
+  r24 (the divider phase simulation result beside these notes).

@@ -11,7 +11,7 @@ clocks (clk_core, clk_half, clk_quarter, clk_ring).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run r23 (the RTL and flow of commit 76b36f7, release 1.5):
+The picture is the routed design of run r24 (the RTL and flow of commit eb01ff4, release 1.6):
 signal wires on M2 (light blue) to M7 (violet), the M6 supply straps in
 red, and the three SRAM columns in grey, their macros 2.16 um apart, with
 the ingress strip at the west edge and the logic of the detector and
@@ -19,66 +19,68 @@ correlator between the columns.
 
 ## Status
 
-**Not signed off. Release 1.5 is tagged (v1.5, commit 76b36f7) with open
-items.** Run r23 built the clock trees to GDS of that commit on run r22's
-placement (whose inputs are unchanged at 76b36f7) and ran `make signoff`
-there: the sign-off run ends **SIGNOFF OPEN**, 25 checks pass, and only
-gatesim, power and IR drop fail, on their `tool:` rows. `signoff run
-signoff/pae.toml --release` on the same build ends **SIGNOFF FAIL** (26
-pass; gatesim, power and ir fail), since the release bars allow nothing
-open. Setup and hold are met in both modes at SS, TT and FF (worst setup
-+15.1 ps at SS), as are the clock slew (29.3 ps worst at TT), the data
-slew (278.1 ps at SS), routing, DRC, LVS, the RTL comparison and the
-crossing structure. Of the ten own checks, eight pass inside `make
-signoff`. The clock check fails only on the clk_core insertion delay,
-385.5 ps at SS (limit 350 ps); every skew is met, the merged trees of
-`shift` included (77.1 ps at FF). The crossing report fails on 3 pairs at
-SS (up to 52.9 ps) and 22 at FF (up to 51.9 ps) in `func`, against 50 ps.
-The run record is `runs/r23_release.rst`, and release 1.5 is described in
-`doc/release-1.5.rst`. Releases 1.4 (v1.4, 2df9ade, run r22), 1.3 (v1.3,
-cc8c489, run r21), 1.2 (v1.2, b3e49a0, run r19), 1.1 (v1.1, 9974488, run
-r13) and 1.0 (v1.0, a61ca4e, run r10) are described in their release
-notes.
+**Not signed off. Release 1.6 is tagged (v1.6, commit eb01ff4) with open
+items.** Run r24 built the clock trees to GDS of that flow on the
+placement of runs r22 and r23 (whose inputs are unchanged) and ran `make
+signoff` there: the sign-off run ends **SIGNOFF OPEN**, 25 checks pass,
+and only gatesim, power and IR drop fail, on their `tool:` rows. `signoff
+run signoff/pae.toml --release` on the same build ends **SIGNOFF FAIL**
+(26 pass; gatesim, power and ir fail), since the release bars allow
+nothing open. Setup and hold are met in both modes at SS, TT and FF
+(worst setup +18.0 ps at SS), as are the clock slew (29.9 ps worst at
+TT), the data slew (291.4 ps at SS), routing, DRC, LVS, the RTL
+comparison and the crossing structure. Of the ten own checks, nine pass
+inside `make signoff`; the crossing report passes (largest sync arrival
+difference 47.6 ps at SS and 44.3 ps at FF, limit 50 ps). The clock check
+fails only on the clk_core insertion delay, 383.8 ps at SS (limit 350 ps);
+every skew is met, the merged trees of `shift` included (64.9 ps at FF).
+The run record is `runs/r24_release.rst`, and release 1.6 is described in
+`doc/release-1.6.rst`. Releases 1.5 (v1.5, 76b36f7, run r23), 1.4 (v1.4,
+2df9ade, run r22), 1.3 (v1.3, cc8c489, run r21), 1.2 (v1.2, b3e49a0, run
+r19), 1.1 (v1.1, 9974488, run r13) and 1.0 (v1.0, a61ca4e, run r10) are
+described in their release notes.
 
 ## Targets and measured results
 
 Each figure names the run that made it; run records are in `runs/`. The
 columns come from `make signoff` (signoff 1.6d, extracted parasitics) and
 the project's own checks inside it on the final database, each in a clean
-clone. Run r22 built the RTL and flow of commit 4363158 from an empty build
-folder and ran `make signoff THREADS=10` at commit 2df9ade, release 1.4
-(record `runs/r22_release.rst`). Run r23 built commit 76b36f7 from the
-clock trees on, on run r22's placement, and ran `make signoff THREADS=10`
-at the same commit, release 1.5 (record `runs/r23_release.rst`). The
-figures of runs r10 to r21 are in their records.
+clone. Run r23 built commit 76b36f7 from the clock trees on, on run r22's
+placement, and ran `make signoff THREADS=10` at the same commit, release
+1.5 (record `runs/r23_release.rst`). Run r24 built the flow of commits
+e567c23 and 2376352 from the clock trees on, on the same placement, and
+ran `make signoff THREADS=10` there, release 1.6 (tag eb01ff4, which
+changes only where the crossing round keeps its script's output; record
+`runs/r24_release.rst`). The figures of runs r10 to r22 are in their
+records.
 
-| Target | Limit | r22, 2df9ade (release 1.4) | r23, 76b36f7 (release 1.5) |
+| Target | Limit | r23, 76b36f7 (release 1.5) | r24, eb01ff4 (release 1.6) |
 | --- | --- | --- | --- |
 | Confirm to result (bench_burst_cycles) | 3,200 clk_half cycles, 5% margin | 2,997 | 2,997 |
 | Bench runs | all pass | 16 of 16 items | 16 of 16 items |
 | Line and branch coverage | 90% | 98.17% lines, 97.11% branches | 98.17% lines, 97.11% branches |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (one more of each proved equivalent) | 27 of 30, 17 of 20 (one more of each proved equivalent) |
-| Cells | about 88,000 planned (revised), 100,000 ceiling | 90,590 instances other than taps and fillers, SRAMs included; 83,557 after synthesis (7,596 hold buffers, 26 ECO delay cells) | 90,203 instances other than taps and fillers, SRAMs included; 83,557 after synthesis (7,012 hold buffers, 175 ECO delay cells) |
+| Cells | about 88,000 planned (revised), 100,000 ceiling | 90,203 instances other than taps and fillers, SRAMs included; 83,557 after synthesis (7,012 hold buffers, 175 ECO delay cells) | 89,964 instances other than taps and fillers, SRAMs included; 83,557 after synthesis (6,657 hold buffers, 289 ECO delay cells, one ECO clock cell) |
 | Die | frozen 165.24 x 247.86 um, at most 40,960 um2 | 40,956 um2 | 40,956 um2 |
-| Setup, func, SS / TT / FF | no negative slack | +16.3 / +289.5 / +364.1 ps | +15.1 / +293.6 / +384.9 ps |
-| Setup, shift, SS / TT / FF | no negative slack | +934.3 / +956.2 / +966.4 ps | +934.2 / +956.1 / +966.3 ps |
-| Hold, func, SS / TT / FF | no negative slack | +5.4 / +11.1 / +4.2 ps | +5.5 / +11.2 / +3.1 ps |
-| Hold, shift, SS / TT / FF | no negative slack | +8.5 / +7.5 / +5.3 ps | +15.9 / +9.8 / +3.1 ps |
-| Clock slew at the registers (TT) | 60 ps | 31.136 ps worst, 0 of 10,513 pins over | 29.331 ps worst, 0 of 10,513 pins over |
+| Setup, func, SS / TT / FF | no negative slack | +15.1 / +293.6 / +384.9 ps | +18.0 / +291.5 / +378.2 ps |
+| Setup, shift, SS / TT / FF | no negative slack | +934.2 / +956.1 / +966.3 ps | +931.4 / +954.5 / +965.8 ps |
+| Hold, func, SS / TT / FF | no negative slack | +5.5 / +11.2 / +3.1 ps | +7.9 / +9.9 / +3.5 ps |
+| Hold, shift, SS / TT / FF | no negative slack | +15.9 / +9.8 / +3.1 ps | +5.7 / +6.7 / +3.5 ps |
+| Clock slew at the registers (TT) | 60 ps | 29.331 ps worst, 0 of 10,513 pins over | 29.873 ps worst, 0 of 10,513 pins over |
 | RTL comparison (signoff rtl) | every register proved | pass | pass |
-| Data slew | 320 ps | 293.3 ps worst at SS, 0 pins over | 278.1 ps worst at SS, 0 pins over |
-| Port registers against their mean arrival | 5% of the period or 30 ps | 48.1 ps worst in func at FF (passes at 50 ps) | 44.4 ps worst in func at FF (passes at 50 ps) |
+| Data slew | 320 ps | 278.1 ps worst at SS, 0 pins over | 291.4 ps worst at SS, 0 pins over |
+| Port registers against their mean arrival | 5% of the period or 30 ps | 44.4 ps worst in func at FF (passes at 50 ps) | 42.7 ps worst in func at FF (passes at 50 ps) |
 | Port buffer wire, pin to buffer (own check) | 5 um | 1.67 um worst (south edge), 0 over | 1.67 um worst (south edge), 0 over |
 | Routing markers, shorts, opens | none | 0, 0, 0 | 0, 0, 0 |
 | DRC (flow deck, windows) | no marker outside the stock rules | 0 | 0 |
 | LVS (metal trace) | clean | clean | clean |
-| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 388.4 / 404.2 / 379.8 ps (clk_core open); FF 286.6 / 276.4 / 237.1 ps | SS 385.5 / 405.2 / 377.6 ps (clk_core open); FF 283.4 / 276.9 / 236.5 ps |
-| Skew per clock (own check) | 80 ps | func SS 72.6 / 61.6 / 22.0 ps; FF 74.4 / 52.1 / 21.2 ps; **shift 72.6 ps at SS and 80.4 ps at FF over the merged trees (open)** | func SS 53.0 / 63.1 / 22.8 ps; FF 65.8 / 52.7 / 21.9 ps; shift 63.1 ps at SS and 77.1 ps at FF over the merged trees |
-| Crossing arrivals (own check) | 50 ps at SS and FF | **SS 50.6 ps, 1 pair over (open)**; FF 47.8 ps worst, 0 pairs over | **SS 52.9 ps, 3 pairs over; FF 51.9 ps, 22 pairs over (open)** |
-| SLVT share (own check) | 28% of cells | 8.36% of logic cells | 8.42% of logic cells |
+| Insertion delay, func (own check), clk_core / clk_half / clk_quarter | 350 ps clk_core, 420 ps divided | SS 385.5 / 405.2 / 377.6 ps (clk_core open); FF 283.4 / 276.9 / 236.5 ps | SS 383.8 / 403.9 / 395.9 ps (clk_core open); FF 281.5 / 278.1 / 248.2 ps |
+| Skew per clock (own check) | 80 ps | func SS 53.0 / 63.1 / 22.8 ps; FF 65.8 / 52.7 / 21.9 ps; shift 63.1 ps at SS and 77.1 ps at FF over the merged trees | func SS 50.2 / 61.2 / 24.1 ps; FF 63.0 / 52.9 / 23.2 ps; shift 61.2 ps at SS and 64.9 ps at FF over the merged trees |
+| Crossing arrivals (own check) | 50 ps at SS and FF | **SS 52.9 ps, 3 pairs over; FF 51.9 ps, 22 pairs over (open)** | SS 47.6 ps worst, FF 44.3 ps worst, 0 pairs over |
+| SLVT share (own check) | 28% of cells | 8.42% of logic cells | 8.45% of logic cells |
 | Scan shift, netlist simulation, four-state and phase simulations (own checks) | pass | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist | all 16 chains with 0 errors; 48 of 48 netlist runs; four-state pass; phase pass on the RTL and the netlist |
-| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 43.9 mW: logic 9.4 mW, SRAM estimates 34.5 mW | 44.0 mW: logic 9.5 mW, SRAM estimates 34.5 mW |
-| Static IR drop (own stand-in) | 3% per rail | VDD 5.95 mV (0.85%), VSS 6.47 mV (0.92%) | VDD 6.26 mV (0.89%), VSS 6.32 mV (0.90%) |
+| Power (own stand-in, TT) | estimate (42.3 mW in the specification) | 44.0 mW: logic 9.5 mW, SRAM estimates 34.5 mW | 44.0 mW: logic 9.5 mW, SRAM estimates 34.5 mW |
+| Static IR drop (own stand-in) | 3% per rail | VDD 6.26 mV (0.89%), VSS 6.32 mV (0.90%) | VDD 6.29 mV (0.90%), VSS 6.35 mV (0.91%) |
 
 ## Test command
 
@@ -110,7 +112,7 @@ Runs at earlier commits took 13 to 37 minutes.
 It rebuilds every stage from the committed files (synthesis, floorplan,
 placement with port buffers, scan stitching and the scan enable tree, clock
 trees, shift hold at SS and FF, FF hold, global and detailed routing, the
-hold ECO on the routed database, final database, DEF and GDS), runs
+hold ECO and the crossing round on the routed database, final database, DEF and GDS), runs
 `signoff run signoff/pae.toml --record` (every group, both modes, SS, TT
 and FF), and runs the project's own checks on the final database: the scan
 shift through all 16 chains (`make scan-shift`), the 12 bench runs on the
@@ -127,15 +129,27 @@ sign-off's extraction in both modes at SS and FF, places delay cells on
 what misses hold, puts a strong buffer beside the driver of each net with
 a pin within 10 ps of the 320 ps data slew limit, reroutes whole every
 net whose wire is split on a global routing grid line (`flow/eco_seams.tcl`),
-routes again, and copies the database when nothing misses.
+routes again, and copies the database when nothing misses. Its crossing
+round (`flow/eco_crossing.tcl`) then runs the crossing report in `func` at
+SS and FF on sign-off's extraction, puts BUFx4f cells ahead of the clock
+pin of the early register of each sync pair over 48 ps (2 ps inside the
+50 ps target), routes, and times the result again for hold, setup, slew
+and crossings, failing on any miss; without such a pair it copies its
+input. `make eco-crossing-fails` shows it refusing a crossing table cut
+short; it needs the round's tables, so it is not part of the test
+command, and it was run once, on run r24's build, where it passed.
 
 Run r22 (10 threads, from an empty build folder, beside bench work and a
 tree-stage run) took about 8,300 s to the final database: synthesis 291 s,
 global placement 882 s, detailed routing 2,626 s (33.2 GB) and two ECO
 rounds of 1,673 and 1,497 s (34.4 GB), each routed in one try. Run r23 (10
 threads, from the clock trees on) took about 7,100 s: detailed routing
-2,513 s (33.2 GB) and ECO rounds of 1,516 and 1,975 s (34.2 GB). `make
-signoff` took about 2,940 s in run r22 and 3,300 s in run r23. The ECO's route sweeps
+2,513 s (33.2 GB) and ECO rounds of 1,516 and 1,975 s (34.2 GB). Run r24
+(10 threads, from the clock trees on) took about 7,700 s to the hold
+ECO's final database (detailed routing 2,706 s, ECO rounds of 1,642 and
+1,732 s, 34.4 GB) and about 2,100 s more for the crossing round, which
+routed one cell in 1,683 s (33.5 GB). `make signoff` took about 2,940 s
+in run r22, 3,300 s in run r23 and about 2,830 s in run r24. The ECO's route sweeps
 the whole die even for a few nets, and the router has no option that
 bounds it to a region (record r15, section 8). Run one `make` at a time in
 a build folder: the content stamps are rewritten by every make, and two
@@ -153,7 +167,7 @@ DEF and a manifest, with `handoff-check-lef` and `handoff-check-liberty`).
 
 ## Making a release
 
-    make release RUN=r23
+    make release RUN=r24
 
 A release is made on a build that `make final` and `make signoff` have
 finished, and the target builds nothing. It stops with a message when the
@@ -229,6 +243,29 @@ same verdict as release 1.2. The hand-off views and the picture came out
 byte for byte equal to the committed ones of run r19, and the crossing
 report and phase result differed only in the run name and commit, so
 nothing from this run was committed.
+
+## Release 1.6
+
+Tag v1.6 is commit eb01ff4. Run r24 built its flow (commits e567c23 and
+2376352; eb01ff4 changes only where the crossing round keeps its
+script's output) in a clean clone from the clock trees to GDS, on the
+synthesis, floorplan and placement of runs r22 and r23, whose inputs are
+unchanged (the content stamps held them), and ran `make signoff` and
+`make release RUN=r24` there (record `runs/r24_release.rst`). Its
+verdicts are:
+
+| Command | Verdict | Time |
+|---|---|---|
+| `make final THREADS=10 ECO_THREADS=10` | final database, GDS | about 7,700 s from the clock trees, then about 2,100 s for the crossing round |
+| `make signoff THREADS=10 ECO_THREADS=10` (signoff run inside it; own checks) | SIGNOFF OPEN: 25 pass; gatesim, power and ir open on their `tool:` rows. Own checks 9 of 10 pass; clock-check fails (clk_core insertion) | about 2,830 s |
+| `signoff run signoff/pae.toml --release -j 6` | SIGNOFF FAIL: 26 pass; gatesim, power and ir fail (the release bars allow no open row) | 1,573 s, beside the hand-off |
+| `make handoff`, `make handoff-check-lef`, `make handoff-check-liberty` | every view written; LEF check pass (761 pins, 861 kept tracks; the LEF equals runs r21's to r23's); Liberty check pass on 2,454 arcs at SS, TT and FF | 491 s, 1 s and 696 s |
+
+The release holds the RTL, bench, constraints, flow and sign-off
+configuration of eb01ff4 and, committed after it from run r24, the
+crossing report, the phase simulation result, the hand-off's small views,
+the layout picture, `runs/signoff.csv` and the run record. What it
+contains and what it does not is in `doc/release-1.6.rst`.
 
 ## Release 1.5
 
@@ -378,7 +415,7 @@ bench case that fails without it. The release notes list them. Coverage and muta
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `mk/` | synthesis settings, the flow's Tcl stages (with `cts_designed.tcl` and `clock_top.tcl`, the trial tree stage of `make clock-trial`, which the flow does not use), the own checks, reports, pictures and the release steps |
 | `signoff/` | locked limits, sign-off configuration, open items |
-| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r23 (generated; release 1.5; releases 1.4, 1.3, 1.2, 1.1 and 1.0 hold those of runs r22, r21, r19, r13 and r10) |
+| `handoff/` | the hand-off views' README, and the LEF, Liberty, SDC and manifest of run r24 (generated; release 1.6; releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 hold those of runs r23, r22, r21, r19, r13 and r10) |
 | `runs/` | run table, run records, `signoff.csv` and pictures |
 
 ## Closed
@@ -412,74 +449,75 @@ bench case that fails without it. The release notes list them. Coverage and muta
   stages, shift hold at SS and FF, global routing with no overflow,
   detailed routing to zero markers, and the hold and slew ECO on the
   routed database, both of whose rounds routed in one try in runs r21 to
-  r23. Run r23 rebuilt the clock trees to GDS with the tree stage of
-  release 1.5 (clk_core leaf balance with full and half delay stages,
-  SRAM delay stages bounded by their clock's latest register, small loose
-  leaves split, bounded launch register stages).
-- Sign-off of run r23: SIGNOFF OPEN with only the three `tool:` rows open;
+  r24, and the crossing round after it. Run r24 rebuilt the clock trees to
+  GDS with the tree stage of release 1.6 (clk_core leaf balance with full
+  and half delay stages, SRAM delay stages bounded by their clock's latest
+  register, small loose leaves split, bounded launch register stages, an
+  own leaf for a late reset synchronizer register, a half stage at the
+  divided roots) and the crossing round, which put one clock cell ahead
+  of `u_result_port.abort_tag[1]` (record r24, section 4).
+- Sign-off of run r24: SIGNOFF OPEN with only the three `tool:` rows open;
   setup and hold met in both modes at SS, TT and FF; clock slew, data
   slew, routing, DRC, LVS, equivalence, RTL comparison, crossings,
   constraints, exceptions, placement, grid, macros, size, goals, bench,
   coverage and mutants pass.
-- Own checks inside `make signoff` on run r23's final database: scan shift
+- Own checks inside `make signoff` on run r24's final database: scan shift
   through all 16 chains, 48 of 48 netlist runs, four-state start-up,
   phase at every release offset on the RTL and the netlist, SLVT share
-  8.42%, port buffer wire 1.67 um, the skew of every clock in both modes
-  at SS and FF (the merged trees of `shift` 77.1 ps at FF), the
+  8.45%, port buffer wire 1.67 um, the crossing report (every sync pair
+  within 50 ps at SS and FF: 47.6 ps at SS and 44.3 ps at FF at most), the
+  skew of every clock in both modes at SS and FF (clk_core 50.2 ps at SS
+  and 63.0 ps at FF, the merged trees of `shift` 64.9 ps at FF), the
   divided-clock insertion, power and IR drop stand-ins.
 - The crossing report, the phase simulation result, the hand-off's small
-  views and the layout picture of run r23, committed as generated files;
-  releases 1.5 (run r23), 1.4 (run r22), 1.3 (run r21), 1.2 (run r19), 1.1
-  (run r13) and 1.0 (run r10) are tagged.
+  views and the layout picture of run r24, committed as generated files;
+  releases 1.6 (run r24), 1.5 (run r23), 1.4 (run r22), 1.3 (run r21), 1.2
+  (run r19), 1.1 (run r13) and 1.0 (run r10) are tagged.
 - Release steps after `make signoff` as one target, `make release
   RUN=NAME`; clock reports `make clock-levels`, `make hold-buffers`,
   `make clock-sinks`, `make clock-window` (with its failing demonstration
   in the test command), `make clock-generation` and `make clock-gate-pins`.
 - Trial tree stages outside the build and CI: `make clock-trial` (a
   designed distribution, record r15, section 6) and `make tree-trial`
-  (gate copies, generation row and branch level, record r20; an own leaf
-  for a late crossing register and a half stage at the divided roots,
-  switches CLOCK_PRIVATE_LEAF and CLOCK_ROOT_HALF_STAGE, record r23,
-  section 7). Both run at the current commit on any placement; their
-  figures are those of their records, not of run r23.
+  (gate copies, generation row and branch level, record r20). Both run at
+  the current commit on any placement; their figures are those of their
+  records, not of run r24.
 
 ## Open
 
 Every miss stands in `signoff/pending` with its figure. With that list,
-the sign-off run of r23 ends SIGNOFF OPEN.
+the sign-off run of r24 ends SIGNOFF OPEN.
 
-- Clock tree (own check): in run r23 clk_core reaches 385.5 ps at SS
-  (limit 350 ps), the best routed figure so far (run r22 388.4 ps, run
+- Clock tree (own check): in run r24 clk_core reaches 383.8 ps at SS
+  (limit 350 ps), the best routed figure so far (run r23 385.5 ps, run
   r19 386.6 ps). Every skew is met in both modes at SS and FF: clk_core
-  53.0 ps at SS and 65.8 ps at FF, the merged trees of `shift` 63.1 and
-  77.1 ps. The insertion limit is missed by every tree built (runs r06 to
-  r23; designed distribution, record r15, section 6; gate copies, record
+  50.2 ps at SS and 63.0 ps at FF, the merged trees of `shift` 61.2 and
+  64.9 ps. The insertion limit is missed by every tree built (runs r06 to
+  r24; designed distribution, record r15, section 6; gate copies, record
   r20). In `shift` the three core trees are one clock with 80 ps of skew
   and every crossing pair must lie within 50 ps, and no tree built has a
   window bound (`make clock-window`) within 350 ps.
-- Crossing arrivals (own check): in run r23, 3 pairs at SS in `func` are
-  up to 52.9 ps apart (`u_reset_sync.half_reset`, clk_half, to the
-  detector's `stage_valid[11]` to `[13]`, clk_core) and 22 at FF up to
-  51.9 ps (half_reset to grant port registers, and grant port registers to
-  result port entry registers); limit 50 ps. Run r22 had one pair over,
-  at SS (50.6 ps). Every pair over the target is launched by half_reset
-  or captured by a result port entry register, both late clk_half
-  registers. An own leaf for half_reset and a half delay stage at the
-  clk_quarter root were tried at the tree stage on run r23's placement
-  (record r23, section 7; trial switches CLOCK_PRIVATE_LEAF and
-  CLOCK_ROOT_HALF_STAGE, off in the flow): on estimates they bring the
-  FF pairs to 41.9 ps, but whether the SS pairs hold once routed is not
-  known. Neither was routed, and no ECO was tried.
+- Crossing arrivals (own check): met in run r24 (47.6 ps at SS, 44.3 ps
+  at FF), with 2.4 ps to spare at SS on the pair from the clock control
+  unit's phase registers to the result port's `next_common` register. The
+  margin rests on the crossing round's clock cell ahead of
+  `u_result_port.abort_tag[1]`, whose clk_core leaf the tree stage left
+  early: without it the pairs into that register read 49.9 to 50.0 ps at
+  SS on the ECO's extractions (record r24, section 4). The tree stage
+  itself does not hold those pairs within 48 ps on its estimates, which
+  under-read the routed clk_half to clk_core pairs by about 14 ps (record
+  r23, section 4).
 - Gate-level simulation, power and IR drop (`tool:` rows): signoff's
   gatesim simulates the netlist without delays, so the registers behind
   the divider flops see the clk_core registers already updated at every
-  shared edge. Every gatesim run fails, tried again on the r13 to r23
+  shared edge. Every gatesim run fails, tried again on the r13 to r24
   netlists, and power and IR cannot run the workload. Since run r22 the
-  runs on the synthesized netlist stop earlier than before, at the first
-  template second flit, which gets an error response; that symptom was
-  not traced. `make netlist-sim` stands in for gatesim (48 of 48), `make
+  runs on the synthesized netlist, and in run r24 those on the final
+  netlist too, stop earlier than before, at a ring request that gets an
+  error response where opcode 9 is expected; that symptom was not
+  traced. `make netlist-sim` stands in for gatesim (48 of 48), `make
   power-estimate` and `make ir-drop` for the other two.
-- Worst setup at SS is +15.1 ps in run r23, in the detector's end test;
+- Worst setup at SS is +18.0 ps in run r24, in the detector's end test;
   not analysed further.
 - Six mutants survive (3 of 30 and 3 of 20; one more of each was proved
   equivalent), all above the bars: the peak search's energy bit 32 stuck
@@ -521,7 +559,8 @@ the sign-off run of r23 ends SIGNOFF OPEN.
   specification gives; the integration notes ask for a time-out of at
   least 7 us plus the ring's round trip.
 - The ECO's detailed routing sweeps the whole die even for a few nets
-  (1,516 and 1,975 s for two rounds in run r23); the router has no option
+  (1,642 and 1,732 s for two rounds in run r24, and 1,683 s for the
+  crossing round's one cell); the router has no option
   that bounds it to a region (record r15, section 8). The retry on
   DRT-1231 stays in the ECO.
 - The gate copy trials' enable nets were buffered but not timed as trees,

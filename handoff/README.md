@@ -163,15 +163,16 @@ pin wires.
 
 ## 6. Results
 
-The committed LEF, Liberty, SDC and manifest are those of run r23, the
-release run of 1.5 (tag v1.5, commit 76b36f7, its clock trees to GDS
-built on run r22's placement), written by `make handoff` from its final
-database and sign-off's extraction; `make handoff` took 531 s, the LEF
-check passed (the LEF equals runs r21's and r22's byte for byte) and the
-Liberty check passed on 2,454 arcs at SS, TT and FF. The figures below in
-this section are those of run r19, release 1.2 (tag v1.2, commit
-b3e49a0), whose views release 1.2 carries. Release 1.4 (tag v1.4, commit
-2df9ade) carried the views of run r22, release 1.3 (tag v1.3, commit
+The committed LEF, Liberty, SDC and manifest are those of run r24, the
+release run of 1.6 (tag v1.6, commit eb01ff4, its clock trees to GDS
+built on the placement of runs r22 and r23), written by `make handoff`
+from its final database and sign-off's extraction; `make handoff` took
+491 s, the LEF check passed (the LEF equals runs r21's to r23's byte for
+byte) and the Liberty check passed on 2,454 arcs at SS, TT and FF. The
+figures below in this section are those of run r19, release 1.2 (tag
+v1.2, commit b3e49a0), whose views release 1.2 carries. Release 1.5 (tag
+v1.5, commit 76b36f7) carried the views of run r23, release 1.4 (tag
+v1.4, commit 2df9ade) those of run r22, release 1.3 (tag v1.3, commit
 cc8c489) those of run r21, release 1.1 (tag v1.1, commit 9974488) those of run r13 and release
 1.0 (tag v1.0, commit a61ca4e) those of run r10.
 Against run r13 the port buffers stand at their pins (within 1.67 um of
