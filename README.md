@@ -98,12 +98,9 @@ summary's failing demonstration (`make release-summary-fails`), the clock
 window script's failing demonstration (`make clock-window-fails`), and
 `signoff run signoff/pae.toml --early` on the stitched database. `.ci/run`
 installs what it uses and calls it. A run from a clean clone with an
-empty HOME passed in about 25 minutes (1,490 s) at commit d4a218d on this
+empty HOME passed in about 19 minutes (1,137 s) at commit 698a2af on this
 15-core machine, with no other run beside it; the commit after it changes
-only this paragraph. The tree stage at d4a218d differs from release 1.5's
-only in its report lines and in trial switches that are off by default;
-it was not run again after that change.
-Runs at earlier commits took 13 to 37 minutes.
+only this paragraph. Runs at earlier commits took 13 to 37 minutes.
 
 ## Sign-off
 
